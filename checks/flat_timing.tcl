@@ -94,25 +94,47 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 
+# clock gates held open by scan_en
+# Where the case analysis holds a gate's SE at 1, sta takes the rising CLK to GCLK arc of the kit's ICG as
+# disabled by the conditional arc, so every flip-flop behind the gate loses its clock. SE is made a don't-care
+# there, which keeps the gate's arcs and changes nothing else, because scan_en has no input delay.
+# The SDC's port budgets take their reference from the registers' clock arrival while the SDC is read, so the
+# gates must be open by then: the SDC's set_case_analysis lines are applied first, the held gates found and
+# made don't-care, and the SDC is read after that. In shift mode, gates found only after it (case analysis
+# that the first pass missed) stop the check, since the reference would then be wrong.
+proc held_gates {} {
+  set held {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend held [get_full_name $enable]
+    }
+  }
+  return $held
+}
+set file [open $::env(SDC)]
+set cases 0
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*set_case_analysis\s} $line]} {
+    eval $line
+    incr cases
+  }
+}
+close $file
+set held [held_gates]
+if {[llength $held]} {
+  set_logic_dc [get_pins $held]
+}
+figure case_lines_applied_first $cases
+
 # constraints
 # The tree is built, so the SDC's port budgets count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-
-# clock gates held open by scan_en
-# Where the case analysis holds a gate's SE at 1, sta takes the rising CLK to GCLK arc of the kit's ICG as
-# disabled by the conditional arc, so every flip-flop behind the gate loses its clock. SE is made a don't-care
-# there, which keeps the gate's arcs and changes nothing else, because scan_en has no input delay.
-set held {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-  if {[sta::pin_sim_logic_value $enable] eq "1"} {
-    lappend held $enable
-  }
-}
-if {[llength $held]} {
-  set_logic_dc $held
+set late [held_gates]
+if {[llength $late]} {
+  error "[llength $late] clock gates held open only after the SDC was read, such as [lindex $late 0]"
 }
 figure held_gates [llength $held]
 

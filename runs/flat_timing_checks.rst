@@ -37,7 +37,7 @@ A result is voided, and its check fails, where a register clock pin has no risin
 Clock gates in shift mode
 -------------------------
 
-With scan_en held at 1, sta takes the rising CLK to GCLK arc of the kit's ``ICGx1`` as disabled. The arc has no condition, and the conditional falling arc beside it is true, so every flip-flop behind a gate loses its rising clock. On the clock tree netlist, 11,142 top flip-flops had no clock arrival in shift mode. The script now sets ``set_logic_dc`` on every gate's SE pin that the case analysis holds at 1 (409 gates, 153 top and 32 in each slice). scan_en has no input delay in either SDC, so nothing else changes. The SDC's ``at_mean_arrival`` still runs before this, so in shift mode the mean clock arrival for the port budgets is taken without the gated flip-flops.
+With scan_en held at 1, sta takes the rising CLK to GCLK arc of the kit's ``ICGx1`` as disabled. The arc has no condition, and the conditional falling arc beside it is true, so every flip-flop behind a gate loses its rising clock. On the clock tree netlist, 11,142 top flip-flops had no clock arrival in shift mode. The script now sets ``set_logic_dc`` on every gate's SE pin that the case analysis holds at 1 (409 gates, 153 top and 32 in each slice). scan_en has no input delay in either SDC, so nothing else changes. The SDC's ``at_mean_arrival`` ran before this at first, so in shift mode the mean clock arrival for the port budgets was taken without the gated flip-flops: 10 of the ``hclk`` registers, at 15.5 ps at FF, against 47.3 ps at the AHB address registers. On run 019 that read -15.4 ps of hold at the AHB inputs in shift at FF, where sign-off passes. The script now applies the SDC's ``set_case_analysis`` lines first, makes the held gates don't-care, and reads the SDC after that, and it stops where a gate is held only once the SDC is read. On run 019 hold in shift at FF then reads +4.9 ps (``build/checks/flat019b``). A shift SDC whose case analysis on scan_en is written as ``eval set_case_analysis ...``, which the first pass does not apply, fails both shift runs with that error.
 
 Inputs
 ------

@@ -36,7 +36,8 @@ SLICE_CTS_ARGS = CTS_ARGS='-max_skew 30 -sink_clustering_size 20 -root_buf BUFx2
 # equivalence
 # $(call equivalence,OUTDIR,NETLIST) with EQUIV_TOP, EQUIV_RTL, EQUIV_LIBERTY, EQUIV_CLOCKS and, where needed,
 # EQUIV_BLACKBOXES, EQUIV_CONSTANTS and EQUIV_RESETS (name=value), EQUIV_RESET_CYCLES, EQUIV_OPTIONS (key=value
-# lines of the job), EQUIV_REMOVE_PORTS and EQUIV_PLANT in the environment
+# lines of the job), EQUIV_REMOVE_PORTS, EQUIV_SYNTH_NETLIST (a layout netlist is then proved through it) and
+# EQUIV_PLANT in the environment
 EQUIV_THREADS ?= 4
 EQUIV_CPUS ?= 0-3
 EQUIV_WALL ?= 1800

@@ -372,13 +372,15 @@ slice-equiv:
 	EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out $(call equivalence,$(EQUIV)/slice,$(SLICE_FINAL)/rast_slice.v)
 
 # the top's latest layout netlist, else its synthesized one; the slice stays a black box
+# a layout netlist is proved in two steps through the synthesized netlist, whose register names the layout keeps
 TOP_LAYOUT_NETLISTS = $(TOP)/final/rast_top.v $(foreach stage,eco route grt cts place,$(TOP)/rast_top.$(stage).v)
 TOP_EQUIV_NETLIST ?= $(firstword $(wildcard $(TOP_LAYOUT_NETLISTS)) $(TOP_SYNTH)/rast_top.v)
-TOP_EQUIV_SCAN = $(if $(filter $(TOP_SYNTH)/rast_top.v,$(TOP_EQUIV_NETLIST)),,EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out)
+TOP_EQUIV_LAYOUT = $(if $(filter $(TOP_SYNTH)/rast_top.v,$(TOP_EQUIV_NETLIST)),,EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_SYNTH_NETLIST=$(TOP_SYNTH)/rast_top.v)
 
 top-equiv:
 	EQUIV_TOP=rast_top EQUIV_RTL='$(TOP_RTL)' EQUIV_LIBERTY='$(SS_LIBERTY) $(MEMORY_LIBERTY)' EQUIV_BLACKBOXES=rast_slice \
-	EQUIV_CLOCKS='clk hclk' EQUIV_RESETS='rst_n=0 hresetn=0' EQUIV_RESET_CYCLES=1 $(TOP_EQUIV_SCAN) \
+	EQUIV_CLOCKS='clk hclk' EQUIV_RESETS='rst_n=0 hresetn=0' EQUIV_RESET_CYCLES=1 $(TOP_EQUIV_LAYOUT) \
 	EQUIV_OPTIONS='cloned_gates=allow settle_on=two_clocks' \
 	$(call equivalence,$(EQUIV)/top,$(TOP_EQUIV_NETLIST))
 

@@ -240,6 +240,24 @@ Each check was seen to fail once on a planted fault in a copy of the bench or th
      - ``first_valid`` stuck at 0 in the busy term of ``rast_tile_test``.
      - ``STATUS.IDLE`` reads 1 for one cycle while the tile of a lone one-tile primitive is in the tile test's second stage. No tile is lost or late, and a waiting clear starts two cycles earlier, which no port shows.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each level's sign-off mutant check passes with one survivor, and no test at the ports can catch either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no port shows it
+   * - ``rast_top``
+     - 94: ``!access_write`` stuck at 1 in the enable of ``u_back.u_regs.u_read_gate`` (``rast_regs``)
+     - The core's read data register then also loads on a write. The AHB side copies that register into ``ahb_hrdata`` only when a read completes, and every read loads it again first, so only power changes. The proof that would set it aside did not finish within sign-off's limit.
+   * - ``rast_slice``
+     - 19: bit 2 of ``tile_y`` in ``u_pipe_left`` inverted at the register's output (``rast_fine_pipe``)
+     - The inverted bit also feeds the register's own hold path, so the register toggles that bit in every cycle without a load, and the coverage fields, which read it inverted two cycles after the load, see it restored. Only a tile that follows the previous one within two cycles would show it, and the slice is given at least 16 cycles between tiles of one view. A bench that broke that rule would test no legal case.
+
 Limits of the bench
 -------------------
 

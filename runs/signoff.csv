@@ -33,7 +33,7 @@ rast_top,exceptions,14
 rast_top,hold_slack_ns,0.00719
 rast_top,max_delays_ns,5.68966
 rast_top,period_ns,0.689655
-rast_top,power_mw,236.956
+rast_top,power_mw,287.198
 rast_top,setup_slack_ns,0.004205
 rast_top,synth_cells,54046
 rast_top,timed_endpoints,74772

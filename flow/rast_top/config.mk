@@ -95,6 +95,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 25
 export ECO_MACRO_MARGIN = 30
 export ECO_RECOVER_SLACK = 105
+# useful skew: registers under ECO_SKEW_BELOW after repair, one LVT buffer in front of the clock pin
+export ECO_SKEW_BELOW = 5
+export ECO_SKEW_KEEP = 30
+export ECO_SKEW_HOLD = 15
+export ECO_SKEW_CELL = BUFx2_ASAP7_75t_L
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl

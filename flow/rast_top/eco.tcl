@@ -58,6 +58,59 @@ foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
 }
 puts "threshold recovery: $recovered cells from SLVT to LVT"
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# useful skew at the setup misses that repair leaves
+# In run 019 repair stopped at -3.1 ps on u_front.u_setup.u_box.u[13], whose path was SLVT and sized
+# throughout, while that register's clock came 69 ps before the launching one's and the paths that it
+# launches kept 49.9 ps. A register whose data pin stays under ECO_SKEW_BELOW of setup slack gets one
+# buffer of ECO_SKEW_CELL in front of its clock pin, where the paths that it launches keep ECO_SKEW_KEEP of
+# setup slack and the paths that it captures ECO_SKEW_HOLD of hold slack (the buffer's own delay, about
+# 10 ps at FF, comes off that). The buffer keeps dont_touch, so that the repairs leave it in place.
+set skew_cell [get_lib_cells */$::env(ECO_SKEW_CELL)]
+if {![llength $skew_cell]} {
+  error "the skew buffer $::env(ECO_SKEW_CELL) is not in the libraries"
+}
+set skewed {}
+foreach data_pin [all_registers -edge_triggered -data_pins] {
+  set slack [get_property $data_pin slack_max]
+  if {$slack eq "" || $slack >= $::env(ECO_SKEW_BELOW)} {
+    continue
+  }
+  set register [get_cells -of_objects $data_pin]
+  if {[lsearch -exact $skewed [get_full_name $register]] >= 0} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
+  if {[get_property $register is_macro] || [llength $clock_pin] != 1} {
+    continue
+  }
+  set launch [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == output"] {get_property $pin slack_max}]]
+  set capture_hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == input && is_register_clock == 0"] {
+    set hold [get_property $pin slack_min]
+    expr {$hold eq "" ? 1e9 : $hold}
+  }]]
+  puts [format "useful skew: %s setup %.1f, launch %.1f, hold %.1f" [get_full_name $register] $slack $launch $capture_hold]
+  if {$launch < $::env(ECO_SKEW_KEEP) || $capture_hold < $::env(ECO_SKEW_HOLD)} {
+    puts "useful skew: [get_full_name $register] left as it is"
+    continue
+  }
+  set location [[sta::sta_to_db_inst $register] getLocation]
+  set buffer [insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $clock_pin -buffer_name skew_buf -net_name skew_clk \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]]
+  [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+  set_dont_touch $buffer
+  lappend skewed [get_full_name $register]
+}
+puts "useful skew: [llength $skewed] registers"
+if {[llength $skewed]} {
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach name $skewed {
+    set register [get_cells $name]
+    puts [format "useful skew: %s setup now %.1f, hold now %.1f" $name \
+      [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == input && is_register_clock == 0"] {get_property $pin slack_max}]] \
+      [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == input && is_register_clock == 0"] {get_property $pin slack_min}]]]
+  }
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

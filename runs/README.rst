@@ -162,3 +162,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 86,631
      -
      - ``010_top_signoff_repairs.rst``
+   * - 020
+     - top
+     - 286048b
+     - final, GDS; whole sign-off, SIGNOFF PASS
+     - +6.9 (sign-off +10.6)
+     - 0
+     - +7.2 (sign-off +7.2)
+     - 269 edges, free tracks
+     - 0
+     - 86,849
+     -
+     - ``020_top_useful_skew.rst``

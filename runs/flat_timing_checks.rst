@@ -134,7 +134,7 @@ The development run on the clock tree netlist, without a top SPEF and with ``FLA
 Not checked
 -----------
 
-The final inputs were timed with the spine broken and the renamed ones with a hand-made rename, so no run of the check has passed on a layout as the flow writes it. The layout after commit 107279d must be run again. TT was not run. The shift mode's port budgets are taken before the clock gates are opened (see above), and the flat port budgets differ from the layout's because the mean-arrival procedure counts the slice flip-flops and SRAMs in the mean.
+The final inputs were timed with the spine broken and the renamed ones with a hand-made rename, so no run of the check has passed on a layout as the flow writes it. The layout after commit 107279d must be run again. TT was not run. The flat port budgets differ from the layout's because the mean-arrival procedure counts the slice flip-flops and SRAMs in the mean, where the layout and sign-off see the slice as one macro.
 
 Runs on the routed top
 ----------------------
@@ -148,29 +148,57 @@ After commit 107279d the flow writes the clock nets under names of their own, an
      - Run 012
      - Run 017
      - Run 019
+     - Run 019, case analysis first
+     - Run 020
    * - Setup func SS (ps)
      - +11.7
      - +11.7
      - -1.8, FAIL
+     - -1.8, FAIL
+     - +7.1
    * - Hold func FF (ps)
      - -3.4, FAIL
      - +7.2
      - +4.9
+     - +4.9
+     - +6.0
    * - Hold shift FF (ps)
      - -9.8, FAIL
      - -15.4, FAIL
      - -15.4, FAIL
+     - +4.9
+     - +6.0
    * - Latest clock arrival, SS (ps)
      - 573.8
      - 555.0
+     - 554.7
+     - 554.7
      - 554.7
    * - Skew, SS (ps)
      - 140.0, FAIL
      - 87.8
      - 93.8
+     - 93.8
+     - 93.5
    * - SLVT share, top and slice
      - 24.0%, 12.7%
      - 17.9%, 12.7%
      - 20.0%, 12.7%
+     - 20.0%, 12.7%
+     - 19.9%, 12.7%
 
-The skew of run 012 came from the SRAMs, clocked 40 ps ahead of the registers' target on the tree's estimates; runs 013 on advance them by 10 ps (see the run records). The hold misses in shift are at the AHB inputs (``ahb_hwrite`` to ``u_back.u_ahb.access_write``), whose flat port budget counts from a reference register chosen among all flip-flops of the flat design, slice flip-flops and SRAMs included. Sign-off, which times the slice by its Liberty view, passes hold there by 7.2 ps. The setup miss of run 019 is one endpoint, which sign-off reads with +4.2 ps. Both stay listed until the flat port reference and the flow agree.
+The skew of run 012 came from the SRAMs, clocked 40 ps ahead of the registers' target on the tree's estimates; runs 013 on advance them by 10 ps (see the run records). The hold misses in shift were at the AHB inputs (``ahb_hwrite`` to ``u_back.u_ahb.access_write``), where sign-off, which times the slice by its Liberty view, passes hold by 7.2 ps. They were first put down to the slice flip-flops in the flat mean, but no slice flip-flop is clocked by ``hclk``, and the cause was the clock gates, as below. The setup miss of run 019 is one endpoint, which sign-off reads with +4.2 ps.
+
+The shift hold misses came from the reference register that the SDC picked while the held clock gates still blocked their registers (see Clock gates in shift mode). With the case analysis applied first, run 019 passes hold in shift by 4.9 ps (``build/checks/flat019b``). Run 020 gives the setup endpoint of run 019 one clock buffer of useful skew in the ECO (``020_top_useful_skew.rst``), and every check passes on it (``build/checks/flat020``, 627 s):
+
+::
+
+    pass setup func SS: WNS 7.1 ps, TNS 0.0 ps (WNS at least 0 ps)
+    pass hold func FF: WNS 6.0 ps, TNS 0.0 ps (WNS at least 0 ps)
+    pass setup shift SS: WNS 3477.7 ps, TNS 0.0 ps (WNS at least 0 ps)
+    pass hold shift FF: WNS 6.0 ps, TNS 0.0 ps (WNS at least 0 ps)
+    pass clock insertion delay at SS: max 554.7 ps at u_back.g_queue[2].u_left.buffer_tail[56]$_DFF_P_/CLK, mean 508.9, min 461.2 over 66318 clock pins (14246 top, 52048 slice, 24 SRAM) (max at most 650 ps)
+    pass clock skew at SS: 93.5 ps, from u_back.u_depth.g_view[1].g_bank[0].u_sram.u_macro/clk to u_back.g_queue[2].u_left.buffer_tail[56]$_DFF_P_/CLK (at most 120 ps)
+    pass SLVT share of the top: 19.9% (17371 of 87207 standard cells, at most 28%)
+    pass SLVT share of the slice: 12.7% (29272 of 230952 standard cells, at most 28%)
+    flat timing: all passed (627 s)

@@ -4,33 +4,33 @@ Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASA
 
 ![routed top](doc/images/rast_top.png)
 
-The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (run 019). The routed slice is in `doc/images/rast_slice.png`.
+The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (run 020). The routed slice is in `doc/images/rast_slice.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The RTL is frozen at commit 2bce7c6, and the outline it gives is derived in the specification (Barmouth-RAST specification, Outline at RTL freeze). The table gives each target of the specification against the latest measured figure and the run that measured it (runs are listed in `runs/README.rst`, sign-off figures in `runs/signoff.csv`).
+Both levels are **signed off**: the sign-off command gives SIGNOFF PASS on the slice and on the top, each on its whole run. One target of the plan that the sign-off command does not judge stays open (the slice's scan chain length, below). The RTL is frozen at commit 2bce7c6, and the outline it gives is derived in the specification (Barmouth-RAST specification, Outline at RTL freeze). The table gives each target of the specification against the latest measured figure and the run that measured it (runs are listed in `runs/README.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Slice | Top | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | **PASS**, 26 checks | 28 checks pass in the whole run, drc among them; `levels` failed there and passes on its own since (see below) | `runs/signoff/rast_slice.txt`, `runs/signoff/rast_top_019.txt` |
-| Setup at SS, 1.45 GHz | slack >= 0 | +9.5 ps | +4.2 ps (sign-off, Liberty view of the slice); -1.8 ps flat at one endpoint | sign-off; `runs/flat_timing_checks.rst` |
-| Hold at FF | slack >= 0 | +7.0 ps | +7.2 ps (sign-off); flat +4.9 ps in func, -15.4 ps in shift at AHB input ports | sign-off; flat check |
-| Insertion delay | <= 650 ps to every flop and SRAM | 170 ps inside the slice | 554.7 ps latest, flat | flat check, run 019 |
-| Skew | <= 120 ps | 15.3 ps | 93.8 ps flat, SRAMs and slice flops included | flat check, run 019 |
+| Sign-off | SIGNOFF PASS | **PASS**, 26 checks | **PASS**, 29 checks, `levels` with the slice's own run included | `runs/signoff/rast_slice.txt`, `runs/signoff/rast_top.txt` |
+| Setup at SS, 1.45 GHz | slack >= 0 | +9.5 ps | +10.6 ps (sign-off, Liberty view of the slice); +7.1 ps flat | sign-off; `runs/flat_timing_checks.rst` |
+| Hold at FF | slack >= 0 | +7.0 ps | +7.2 ps (sign-off); +6.0 ps flat in func and shift | sign-off; flat check |
+| Insertion delay | <= 650 ps to every flop and SRAM | 170 ps inside the slice | 554.7 ps latest, flat | flat check, run 020 |
+| Skew | <= 120 ps | 15.3 ps | 93.5 ps flat, SRAMs and slice flops included | flat check, run 020 |
 | Port register skew | 5% of the period | 9.3 ps | passes (`clocks`) | sign-off |
-| SLVT share | <= 28% of cells | 12.7% | 20.0% | flat check, run 019 |
+| SLVT share | <= 28% of cells | 12.7% | 19.9% | flat check, run 020 |
 | Static IR drop at SS | 0.75% slice, 2.25% top | 0.30% | 0.93% (VDD), 0.81% (VSS), slices' own power at their pins | sign-off `ir` |
 | Slice utilization | 62% outline | outline at 62%, 68.6% placed | | sign-off figures |
 | Channels between slices | <= 12 um | | 4.32 um between columns, 9.6 um between rows | floorplan check |
 | Pixel tests per cycle | >= 230 of 256 | | 255.9 on the workload run | sign-off `bench` |
 | Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.6% | sign-off `coverage` |
-| Cells | estimate 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 28,869 placed | 54,046 synthesized, 86,631 final | sign-off `size`, run 019 |
+| Cells | estimate 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 28,869 placed | 54,046 synthesized, 86,849 final | sign-off `size`, run 020 |
 | Scan chains | at most about 1,500 flip-flops | 1,627 (four chains, listed as pending) | 1,186 | floorplan check |
-| Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | sign-off's `equiv` and `rtl` pass; the equivalence tool's own proof is open | `tools/README.rst` |
+| Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl` | `tools/README.rst` |
 
-Closed: the RTL of both levels at full size with its testbench, coverage and mutant checks; the slice, signed off as a whole (SIGNOFF PASS); the top routed to GDS with no router DRC violation, whose whole sign-off of run 019 passes 28 checks (lock, size, structure, design, placement, crossings, coverage, equiv, bench, parasitics, electrical, slack, corners, grid, rtl, lvs, power, ir, macros, exceptions, clocks, constrained, sdc, gatesim, routing, mutants, drc on 418 of the die's 2,088 windows, goals); the own flat checks of insertion delay, skew and SLVT share; the scan shift and four-state checks.
+Closed: the RTL of both levels at full size with its testbench, coverage and mutant checks; the slice and the top, each signed off as a whole (SIGNOFF PASS), the top's run passing lock, size, structure, design, placement, crossings, coverage, equiv, bench, parasitics, electrical, slack, corners, grid, rtl, lvs, power, ir, macros, exceptions, clocks, constrained, sdc, gatesim, routing, mutants, drc (on 418 of the die's 2,088 windows, as the command draws them), levels and goals; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the own flat timing of the top in both modes at SS and FF with insertion delay, skew and SLVT share; the scan shift and four-state checks.
 
-Open, each in `signoff/pending` with its figure: the slice's chain length (1,627 flip-flops, over the plan's 1,500); the equivalence tool's proof of the top's final netlist; the own flat timing of the top (-1.8 ps setup at one endpoint in func at SS, -15.4 ps hold at AHB input ports in shift at FF, where the flat port reference counts the slice flip-flops). The top's `levels` check failed in run 019 because that run rebuilt the slice from a changed flow script, which left its layout as it was but wrote a new GDS file after the slice's passing sign-off; the slice's sign-off, repeated on that file, passes, and the top's `levels` check then passes on its own. A whole top run after that was not made, so the top is not signed off. The figures come from commit b1fa7d0 (top run 019, slice rebuilt by the same run).
+Open, in `signoff/pending` with its figure: the slice's chain length (1,627 flip-flops, over the plan's 1,500; the slice has four chains by its port list). Each sign-off mutant check passes with one survivor that no port shows (listed in `doc/testbench.rst`, Surviving mutants). The figures come from commit 286048b (top run 020 on the slice of run 019), and the sign-off runs from the same layouts.
 
 ## Layout of the repository
 

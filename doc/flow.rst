@@ -57,12 +57,21 @@ Stages and targets
    * - ``top-grt``
      - ``build/top/rast_top.grt.odb`` and ``.def``, ``build/top/timing_grt.*``
      - the clock tree and the same scripts
+   * - ``top-route``
+     - ``build/top/rast_top.route.odb`` and ``.def``, ``build/top/timing_route.*``
+     - the global route and the same scripts
+   * - ``top-eco``
+     - ``build/top/rast_top.eco.odb`` and ``.def``, ``build/top/timing_eco.*``
+     - the detailed route, the same scripts and ``flow/rast_top/eco.tcl``
+   * - ``top-final``
+     - ``build/top/final/rast_top.odb``, ``.def``, ``.gds``, ``.v``, ``.sdc`` and ``.spef``, ``build/top/timing_final.*``
+     - the ECO stage, the same scripts and the slice's merge GDS
    * - ``top-timing``
-     - setup and hold at both corners of a saved top stage (``STAGE=place``, ``cts`` or ``grt``)
+     - setup and hold at both corners of a saved top stage (``STAGE=place``, ``cts``, ``grt``, ``route``, ``eco`` or ``final``)
      -
    * - ``top-image``
-     - ``doc/images/rast_top_place.png``
-     - the placed DEF
+     - ``doc/images/rast_top_place.png`` and ``doc/images/rast_top.png``
+     - the placed and the final DEF
    * - ``slice-timing``
      - setup and hold at both corners, and the clock arrivals, of a saved stage (``STAGE=place``, ``cts``, ``grt``, ``route``, ``eco`` or ``final``)
      -
@@ -138,6 +147,8 @@ Routing
 Global routing uses the platform's layer adjustments on M2 to M6 and repairs setup and hold once more with the routes' parasitics. Detailed routing starts only from a global route without overflow and with both corners met at the route estimate. In run 004 the global route left no overflow, its tightest gcell at 86% of what the detailed router can fill, and the detailed router ended with no violations and 173,631 um of signal wire. The empty sites are then filled with LVT filler and decap cells.
 
 Misses that remain after detailed routing are repaired by an ECO stage on the routed database. It extracts the parasitics, takes the fillers out, repairs setup and hold at both corners with the flow's hold margin of 5 ps, legalizes the new cells, routes again only the nets that the repair touched and fills the rows again. In run 004 it cleared a hold miss of 1.7 ps at FF from ``scan_in[0]`` into the first flip-flop of its chain. It added 314 hold buffers, since it also brings every other end up to the 5 ps margin, and the router again ended with no violations.
+
+The top's ECO stage (``flow/rast_top/eco.tcl``) works the same way, with three additions. Setup is repaired to a margin of 25 ps (``ECO_SETUP_MARGIN``), and paths into the SRAMs, whose timing views are typical only, get 30 ps more (``ECO_MACRO_MARGIN``), because sign-off read the routed top 15 to 19 ps worse than the flow's extraction at such ends. Every SLVT cell outside the clock tree whose outputs keep 105 ps of setup slack takes its LVT twin (``ECO_RECOVER_SLACK``), which keeps the top's SLVT share near 20%. A register still under 5 ps of setup slack after the last repair takes one LVT buffer in front of its clock pin (``ECO_SKEW_*``), where the paths that it launches keep 30 ps of setup slack and the paths that it captures 15 ps of hold. In run 020 two registers took one, and the final setup went from -3.0 to +6.9 ps at SS.
 
 Final database and views
 ------------------------

@@ -28,7 +28,7 @@ Both levels are **signed off**: the sign-off command gives SIGNOFF PASS on the s
 | Scan chains | at most about 1,500 flip-flops | 1,627 (four chains, listed as pending) | 1,186 | floorplan check |
 | Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl` | `tools/README.rst` |
 
-Closed: the RTL of both levels at full size with its testbench, coverage and mutant checks; the slice and the top, each signed off as a whole (SIGNOFF PASS), the top's run passing lock, size, structure, design, placement, crossings, coverage, equiv, bench, parasitics, electrical, slack, corners, grid, rtl, lvs, power, ir, macros, exceptions, clocks, constrained, sdc, gatesim, routing, mutants, drc (on 418 of the die's 2,088 windows, as the command draws them), levels and goals; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the own flat timing of the top in both modes at SS and FF with insertion delay, skew and SLVT share; the scan shift and four-state checks.
+Closed: the RTL of both levels at full size with its testbench, coverage and mutant checks; the slice and the top, each signed off as a whole (SIGNOFF PASS), the top's run passing lock, size, structure, design, placement, crossings, coverage, equiv, bench, parasitics, electrical, slack, corners, grid, rtl, lvs, power, ir, macros, exceptions, clocks, constrained, sdc, gatesim, routing, mutants, drc (on 418 of the die's 2,088 windows, as the command draws them, and on a second draw of 418 with `--seed 2`; the slice on 36 of its 80 windows in each of three draws, `runs/signoff/drc_draws.txt`), levels and goals; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the own flat timing of the top in both modes at SS and FF with insertion delay, skew and SLVT share; the scan shift and four-state checks.
 
 Open, in `signoff/pending` with its figure: the slice's chain length (1,627 flip-flops, over the plan's 1,500; the slice has four chains by its port list). Each sign-off mutant check passes with one survivor that no port shows (listed in `doc/testbench.rst`, Surviving mutants). The figures come from commit 286048b (top run 020 on the slice of run 019), and the sign-off runs from the same layouts.
 

@@ -90,7 +90,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - The top's IR-drop analysis carries the SRAM load (112 mW) but no load for the eight slices, which hold most of the cells, so the top mesh can pass 2.25% without the slices' current.
      - The sign-off IR check of the top adds, to each instance of a hardened block, that block's power from its own sign-off run, so no figure has to be typed into the top's limits. The slice's own run therefore comes first, and the top's grid is sized for about 30 mW per slice.
      - Top IR-drop run with the slice load.
-     - open until the top's IR run
+     - passes, top sign-off ``ir`` of run 020: 0.93% on VDD and 0.81% on VSS, each slice counted with the 6.28 mW of its own run
    * - R14
      - high
      - A clear that waits only for the update path, the traversal and the depth test starts while a primitive still waits for a register file entry in the setup FIFO. That primitive is later traversed against a store being written.

@@ -5,7 +5,7 @@ SIGNOFF_DIR ?= /opt/signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD = build
 
-.PHONY: all top-synth top-floorplan top-place top-cts top-grt top-timing top-image clean-top slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-prf-ports slice-timing slice-image clean-slice FORCE
+.PHONY: all top-synth top-floorplan top-place top-cts top-grt top-timing top-views top-image clean-top slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-prf-ports slice-timing slice-image clean-slice FORCE
 all: slice-place
 
 # kit views for synthesis: SS corner, LVT first
@@ -334,6 +334,25 @@ $(TOP_FINAL)/rast_top.gds: $(TOP)/final.sha $(TOP)/rast_top.eco.def
 	for kind in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/rast_top.$$kind; done
 	cp $(TOP_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory top-timing STAGE=final
+
+# the top's hand-off views: abstract LEF and one timing model a corner, each in a session with that corner alone,
+# from an SDC without driving cells; the slice's view of the same corner stands in for each slice
+TOP_VIEWS = $(TOP)/views
+TOP_VIEW_LIBS = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(MEMORY_LIBERTY) $(CURDIR)/$(SLICE_VIEWS)/rast_slice_TT.lib'
+TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl $(TOP_VIEW_LIBS) \
+	VIEW_ODB=$(CURDIR)/$(TOP_FINAL)/rast_top.odb VIEW_SPEF=$(CURDIR)/$(TOP_FINAL)/rast_top.spef \
+	VIEW_SDC=$(CURDIR)/$(TOP_VIEWS)/rast_top.views.sdc
+top-views: $(TOP_VIEWS)/rast_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/rast_top_$(corner).lib)
+
+$(TOP_VIEWS)/rast_top.views.sdc: constraints/rast_top.func.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/rast_top_%.lib: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc $(SLICE_VIEWS)/rast_slice_%.lib flow/common/write_views.tcl
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* CORNERS=$(call view_corner,$*) VIEW_LIB=$(CURDIR)/$@ > $(TOP_VIEWS)/views_$*.log 2>&1 || { tail -30 $(TOP_VIEWS)/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/rast_top.lef: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc flow/common/write_views.tcl
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_lef CORNERS=slow VIEW_LEF=$(CURDIR)/$@ > $(TOP_VIEWS)/views_lef.log 2>&1 || { tail -30 $(TOP_VIEWS)/views_lef.log; exit 1; }
 
 # top timing of a saved stage at both corners
 top-timing:

@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: test signoff function-slice function-top layout-slice layout-top route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
 
-test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift
+test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift
 
 function-top:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
@@ -69,7 +69,7 @@ flat-timing:
 
 # every level from its sources, the whole sign-off of each, then the own checks;
 # every step runs, and the target fails if any of them did
-signoff: slice-final slice-views top-final
+signoff: slice-final slice-views top-final top-views
 	status=0; \
 	signoff run signoff/rast_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) || status=1; \

@@ -66,6 +66,9 @@ Stages and targets
    * - ``top-final``
      - ``build/top/final/rast_top.odb``, ``.def``, ``.gds``, ``.v``, ``.sdc`` and ``.spef``, ``build/top/timing_final.*``
      - the ECO stage, the same scripts and the slice's merge GDS
+   * - ``top-views``
+     - ``build/top/views/rast_top.lef`` and ``rast_top_SS.lib``, ``_TT.lib``, ``_FF.lib``, the hand-off views
+     - the final database and parasitics, and the slice's model of the same corner
    * - ``top-timing``
      - setup and hold at both corners of a saved top stage (``STAGE=place``, ``cts``, ``grt``, ``route``, ``eco`` or ``final``)
      -
@@ -155,7 +158,9 @@ Final database and views
 
 The final stage writes the database, DEF, netlist and SDC, extracts the parasitics into one SPEF (the platform has one rule set, used at both corners) and merges the GDS from the cells' layouts. Its timing report reads that SPEF for each corner.
 
-The top needs an abstract LEF and a timing model at SS, TT and FF. Each model is written in a session that loads only its own corner, since with several corners loaded every model takes the slow corner's clock-to-output. The model's SDC is the functional SDC without the ``set_driving_cell`` line, because a driving cell on ``clk`` would add its own delay to every arc. Source latency is zero and the clock is propagated, so every arc holds the slice's insertion delay. The LEF keeps the pins where the floorplan placed them, the signal pins on M5 at the outer and inner edges and the supply pins on the M6 straps, and blocks M1 to M6 over the whole slice, which leaves M7 and above to the top.
+The top needs the slice's abstract LEF and a timing model at SS, TT and FF. Each model is written in a session that loads only its own corner, since with several corners loaded every model takes the slow corner's clock-to-output. The model's SDC is the functional SDC without the ``set_driving_cell`` line, because a driving cell on ``clk`` would add its own delay to every arc. Source latency is zero and the clock is propagated, so every arc holds the slice's insertion delay. The LEF keeps the pins where the floorplan placed them, the signal pins on M5 at the outer and inner edges and the supply pins on the M6 straps, and blocks M1 to M6 over the whole slice, which leaves M7 and above to the top.
+
+The top's own hand-off views (``top-views``) are written the same way from its final database and SPEF: one session a corner, the functional SDC without its driving cell, and in each session the slice's model and the kit's cells of that corner, with the SRAMs' typical view at every corner. The model keeps the port budgets' exceptions except those given with ``-through`` or ``-to``, which the model writer leaves out with a warning, so it may be tighter than the block. The LEF is the die outline with the top's pins, on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges, and the M9 supply straps as its supply pins.
 
 ``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack into the operand register of each of the four register file read ports, that is through each port's read multiplexer. In run 004 the least setup slack at SS is 89.0 ps, on the right pipe's second evaluator, and every worst path starts at the port's index register.
 

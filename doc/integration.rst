@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Barmouth-RAST is delivered as one hard macro, ``rast_top``, with the eight ``rast_slice`` macros placed inside it. The integrator receives the top's GDS, LEF, netlist, SPEF, SDC and Liberty views at SS and FF, and the same views of the slice for reference. This note gives what the block expects at its pins.
+Barmouth-RAST is delivered as one hard macro, ``rast_top``, with the eight ``rast_slice`` macros placed inside it. The integrator receives the top's GDS, netlist, SPEF and SDC (``make top-final``, in ``build/top/final``), its abstract LEF and Liberty models at SS, TT and FF (``make top-views``, in ``build/top/views``), and the same views of the slice for reference (``make slice-final slice-views``). Each model is written from the routed database and its SPEF with that corner alone loaded and the SDC without its driving cell; the SRAMs have only a typical view, which every corner's model uses. This note gives what the block expects at its pins.
 
 Pins and edges
 --------------
 
-Primitives, depth updates, AHB-Lite, scan, the clocks and the resets enter on the west edge. Slices 0 to 3 send coverage out of the north edge and slices 4 to 7 out of the south edge, each slice's pins above or below it, toward the shader clusters. Pins are on M4 (horizontal edges) and M5 (vertical edges).
+Primitives, depth updates, AHB-Lite, ``scan_en``, the clocks and the resets enter on the west edge, with the scan chains of the top and of slices 0, 1, 4 and 5. The scan chains of slices 2, 3, 6 and 7 enter and leave on the east edge, at the channel between the slice rows. Slices 0 to 3 send coverage out of the north edge and slices 4 to 7 out of the south edge, each slice's pins above or below it, toward the shader clusters. Pins on the west and east edges are on M4 and M6, those on the north and south edges on M5 and M7 (as in the top's LEF, ``make top-views``).
 
 Drivers and loads
 -----------------

@@ -50,10 +50,11 @@ Open, in `signoff/pending` with its figure: the slice's chain length (1,627 flip
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, KLayout, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` is made on first use.
 
-    make test            # the CI test: function, both levels to GDS, layout and early sign-off, own checks
+    make test            # the CI test: function, both levels to GDS, the top's hand-off views, layout and early sign-off, own checks
     make slice-final     # slice to GDS
     make slice-views     # slice LEF, Liberty and merge GDS for the top
-    make top-final       # top to GDS
+    make top-final       # top to GDS, with its netlist, SDC and SPEF
+    make top-views       # the top's abstract LEF and Liberty models at SS, TT and FF, for integration
     make signoff         # every level from its sources, the sign-off command on both, then the own checks
 
 The CI entry point `.ci/run` installs what it uses and calls `make test`.

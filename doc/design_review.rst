@@ -48,13 +48,13 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - A middle band of queue macros between the slice rows makes that channel about 96 um, against the 12 um limit.
      - Slices packed 2x4 with every channel at most 12 um. Queue pairs in the outer strips.
      - Floorplan check in CI: gaps between adjacent slices, pin sides, macro orientation.
-     - scripted, top not yet placed with the check
+     - passes on run 020: widest channel 9.60 um, slices and queue macros where planned, unrotated
    * - R7
      - high
      - M5 and M7 are both vertical, so M5 straps over the SRAM pins cannot reach M7 without M6, and the macros float.
      - M5 and M6 straps over every macro, M6 joined to M7.
      - Power grid check of both nets at the top, then the sign-off IR check fed at the bumps.
-     - scripted, top grid not yet checked
+     - passes on run 020: sign-off ``grid`` and ``ir`` (0.93% on VDD, 0.81% on VSS)
    * - R8
      - high
      - Walking every tile of the widened box starves the fine pipes under disparity (about 128 pixel tests per cycle for a 6 px triangle at 55 px disparity).

@@ -244,7 +244,7 @@ The top's share of the static IR drop is 2.25% at SS, 14.2 mV of 0.63 V. The loa
      - 3.21%
      - 3.30%
 
-These drops are estimates from the flow's analysis after placement, with a placeholder slice abstract, each macro's power spread over its pins and the logic power spread over the cells by area. The trial netlist carried half the cell area of the top for the same power, which makes its rail drops about twice as high. Sign-off repeats the analysis on the routed layout. The analysis has not yet been repeated on the outline of run 005, which is 5.2% larger in area than the one above.
+These drops are estimates from the flow's analysis after placement, with a placeholder slice abstract, each macro's power spread over its pins and the logic power spread over the cells by area. The trial netlist carried half the cell area of the top for the same power, which makes its rail drops about twice as high. Sign-off repeats the analysis on the routed layout, with each slice's own power (6.28 mW from the slice's sign-off) at its M6 supply pins. On run 020 it reads 0.93% on VDD and 0.81% on VSS, within the top's 2.25%.
 
 Clock
 ~~~~~
@@ -275,20 +275,22 @@ Every group is then balanced to the slices' flip-flops. The target is the mean a
    * - Target (slice pins plus 170 ps)
      - 525.9 ps
 
-These are estimates after the tree of run 005, with placement parasitics, and they rest on the SRAMs' typical-only model where an SRAM is involved. The latest registers, 619 ps, stand behind the setup pipeline's gates in the south half of the west region, whose registers cover about 100 x 100 um. Insertion stays within the specification's 650 ps, and the registers and slice flip-flops spread over 107 ps, within its 120 ps.
+These are estimates after the tree of run 005, with placement parasitics, and they rest on the SRAMs' typical-only model where an SRAM is involved. The latest registers, 619 ps, stand behind the setup pipeline's gates in the south half of the west region, whose registers cover about 100 x 100 um.
+
+On the routed top of run 020, timed flat with every slice's netlist and parasitics at SS, the clock reaches its 66,318 pins (top flip-flops, slice flip-flops and SRAMs) between 461.2 and 554.7 ps, 508.9 ps on average. The skew of 93.5 ps runs from the earliest SRAM to the latest queue register, within the specification's 120 ps, and the insertion stays within its 650 ps (``runs/flat_timing_checks.rst``).
 
 Scan
 ~~~~
 
 The top's own flip-flops form thirteen chains, twelve on ``clk`` (``scan_in[32]`` to ``scan_in[43]``) and one on ``hclk`` (``scan_in[44]``), swapped to SDFHx1 after the floorplan and stitched by location after a first global placement, like the slice's. The synchroniser stages (``*sync_stage1*``, ``*sync_stage2*``) lead the first chain of their clock, so that no chain ends on a first stage. The RTL drives each top scan output low through a buffer, and the buffers left without a load by the stitch are removed. Chains 0 to 31 are the slices' and are wired in the RTL.
 
-In run 005 the eight ``clk`` chains hold 1,724 or 1,725 flip-flops (13,796 in all) and the ``hclk`` chain 48. The ``clk`` chains are longer than the specification's 1,500, which needs a tenth ``clk`` chain at the ports at the present flip-flop count.
+In run 005 the top had eight ``clk`` chains of 1,724 or 1,725 flip-flops, longer than the 1,500 of the specification, so the top now has twelve. In run 020 the top's thirteen chains hold 48 (``hclk``) to 1,186 flip-flops, and the slices' four chains 1,626 or 1,627 each, which stays open (see the specification, Scan and clock gating).
 
 Placement
 ~~~~~~~~~
 
 .. figure:: images/rast_top_place.png
 
-   The placed top of run 005, with the density of its cells, north at the top.
+   The placed top of run 020, with the density of its cells, north at the top.
 
 The front end stands in its column on both sides of the channel, and the queue logic in thin bands beside each queue macro. The density limit on the strips keeps the front end out of them (see Queue strips). The highest density is at the west end of the channel, where the front end meets the edge column, and global route finds its congestion there, in the gap between the two pairs of depth macros that all the west pins' wires pass.

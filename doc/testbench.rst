@@ -120,7 +120,7 @@ Runs
 Results
 -------
 
-The table gives the twelve runs on commit c1893c0, whose RTL is that of 336e91b, in Verilator 5.046 (``--binary --timing``, one thread per run) and in the team's four-state simulator (seed 1), with the ``both_reset`` run of the four-state simulator started from random two-state contents of ``rast_top``. Times are wall-clock seconds of the run without the build.
+The table gives the twelve runs in Verilator 5.046 (``--binary --timing``, one thread per run) on commit c1893c0, whose RTL is that of 336e91b, and in the team's four-state simulator (seed 1) on the RTL of the assertion guard change below, which is the frozen RTL with only its simulation code changed. The ``both_reset`` run of the four-state simulator starts from random two-state contents of ``rast_top``. Verilator times are wall-clock seconds of the run without the build, four-state times include the compile. The sign-off command's ``bench`` check repeats the Verilator runs on every sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -134,27 +134,27 @@ The table gives the twelve runs on commit c1893c0, whose RTL is that of 336e91b,
      - pass
      - 0.78
      - pass
-     - 1.48
+     - 1.66
    * - disparity
      - pass
      - 1.48
      - pass
-     - 1.40
+     - 2.07
    * - bar
      - pass
      - 1.07
      - pass
-     - 1.54
+     - 2.01
    * - tiles
      - pass
      - 1.38
      - pass
-     - 1.20
+     - 1.70
    * - depth
      - pass
      - 0.30
      - pass
-     - 0.91
+     - 1.26
    * - clear
      - pass
      - 0.57
@@ -164,34 +164,34 @@ The table gives the twelve runs on commit c1893c0, whose RTL is that of 336e91b,
      - pass
      - 0.39
      - pass
-     - 0.76
+     - 0.80
    * - fabric_reset
      - pass
      - 0.13
      - pass
-     - 0.94
+     - 0.86
    * - both_reset
      - pass
      - 0.20
-     - fail (assertions before reset)
-     - 0.80
+     - pass (random start 1)
+     - 0.94
    * - ahb
      - pass
      - 0.08
      - pass
-     - 0.57
+     - 0.52
    * - edges
      - pass
      - 3.29
      - pass
-     - 1.47
+     - 1.58
    * - random
      - pass
      - 1.10
      - pass
-     - 1.41
+     - 0.50
 
-All twelve runs take 10.8 s together in Verilator. The one miss is in the four-state simulator: from the random start of ``rast_top``, assertions of ``rast_alloc``, ``rast_depth_store`` and ``rast_queue`` fail while both resets are held from time zero, before the reset synchroniser has filled. The run's own checks pass (``BENCH PASS``), but a failed assertion fails the run. Sign-off's gate-level runs from all ones and from random starts failed the same way. Since commit 2bce7c6 every assertion of the RTL is also held off until its module has seen its reset once, and the sign-off gate-level check of the slice passed its 24 runs on that commit. The four-state run from a random start has not been repeated since.
+All twelve runs take 10.8 s together in Verilator. The four-state run from a random start used to fail. Assertions of ``rast_alloc``, ``rast_depth_store``, ``rast_fine_pipe`` and ``rast_queue`` fired at the first two clock edges (0.345 and 1.035 ns), before the bench's reset had reached the modules, while the bench's own checks passed (``BENCH PASS``). A module's reset register could start low, and that counted as the module's first reset. At the edge that ended it, ``disable iff`` read the new values of the reset and of the guard flag and judged the random state sampled before the edge. Each guarded module now starts its checks one edge after its first reset edge (``reset_done``). The synthesized netlists of both levels are byte for byte those of the frozen RTL. From random starts 1 to 5 the ``both_reset`` run then passes with no failed assertion. A copy of ``rast_queue`` whose occupancy counts one tile too many on each arrival still fails the ``workload`` run on ``pointer_consistency``, so the guard does not mask a real fault.
 
 The ``random`` run failed once in the sign-off coverage build alone, on a tile of slice 2 sent with the label of the tile before it. The cause was the bench's clock gate model: its latch, written with an event list, lost a falling clock edge in Verilator's coverage build when a bench thread began to wait on the clock in the same time step, and the gate passed a stale enable to the slice's tile register. The model is an ``always_latch`` since commit 4b30516, and the coverage build passes all twelve runs. The RTL was not at fault.
 

@@ -163,29 +163,34 @@ module rast_ahb_slave
       response_owed <= ahb_hsel && ahb_htrans[1];
 
 `ifndef SYNTHESIS
-  // no assertion judges the state before the first reset, which a random start can fill with anything
+  // no assertion judges the state before the first reset, which a random start can fill with anything.
+  // checks start one edge after the first reset edge, because disable iff reads current values and
+  // would otherwise judge, at that edge, the random state sampled before it
   logic reset_seen;
+  logic reset_done;
 
   initial begin
     reset_seen = 1'b0;
+    reset_done = 1'b0;
   end
 
   always @(posedge hclk) begin
     if (!hresetn) begin
       reset_seen <= 1'b1;
     end
+    reset_done <= reset_seen;
   end
 
-  error_owed: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_seen)
+  error_owed: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_done)
     ahb_hresp |-> response_owed);
 
-  completion_owed: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_seen)
+  completion_owed: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_done)
     complete |-> response_owed);
 
-  no_second_response: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_seen)
+  no_second_response: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_done)
     !response_owed |-> ahb_hreadyout && !ahb_hresp);
 
-  error_two_cycles: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_seen)
+  error_two_cycles: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !reset_done)
     ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout);
 `endif
 

@@ -111,29 +111,34 @@ module rast_alloc
     end
 
 `ifndef SYNTHESIS
-    // no assertion judges the state before the first reset, which a random start can fill with anything
+    // no assertion judges the state before the first reset, which a random start can fill with anything.
+    // checks start one edge after the first reset edge, because disable iff reads current values and
+    // would otherwise judge, at that edge, the random state sampled before it
     logic reset_seen;
+    logic reset_done;
 
     initial begin
       reset_seen = 1'b0;
+      reset_done = 1'b0;
     end
 
     always @(posedge clk) begin
       if (!rst_n) begin
         reset_seen <= 1'b1;
       end
+      reset_done <= reset_seen;
     end
 
-    free_flag_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    free_flag_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
       has_free[s] == (used != USED_BITS'(PRF_ENTRIES)));
 
-    no_allocation_while_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    no_allocation_while_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
       allocate |-> (has_free[s] && pending[allocate_pointer] == '0));
 
     for (genvar v = 0; v < VIEWS; v++) begin : g_release_check
-      release_of_pending_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      release_of_pending_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
         release_valid[s][v] |-> ({1'b0, release_index[s][v]} < USED_BITS'(PRF_ENTRIES) && pending[release_index[s][v]][v]));
-      self_release_of_pending_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      self_release_of_pending_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
         self_release[v] |-> pending[end_pointer][v]);
     end
 `endif

@@ -294,35 +294,40 @@ module rast_depth_store
 
   // checks
 `ifndef SYNTHESIS
-  // no assertion judges the state before the first reset, which a random start can fill with anything
+  // no assertion judges the state before the first reset, which a random start can fill with anything.
+  // checks start one edge after the first reset edge, because disable iff reads current values and
+  // would otherwise judge, at that edge, the random state sampled before it
   logic reset_seen;
+  logic reset_done;
 
   initial begin
     reset_seen = 1'b0;
+    reset_done = 1'b0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    reset_done <= reset_seen;
   end
 
-  no_stale_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  no_stale_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !(wait_read && pend_valid && pend_macro == wait_macro && pend_address == wait_address));
 
-  forward_target: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  forward_target: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     forward |-> pend_merged && !pend_write && pend_macro == wait_macro && pend_address == wait_address);
 
-  forward_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  forward_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     pend_write && wait_valid && pend_macro == wait_macro |-> !wait_read && !forward);
 
-  traversal_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  traversal_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !((wait_read && bank_busy[wait_macro[BANK_BITS-1:0]]) || (pend_write && bank_busy[pend_macro[BANK_BITS-1:0]])));
 
-  no_read_in_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  no_read_in_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !(clear_running && depth_read_valid));
 
-  quiet_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  quiet_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     clear_running |-> !wait_valid && !pend_valid);
 `endif
 

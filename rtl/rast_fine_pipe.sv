@@ -155,21 +155,26 @@ module rast_fine_pipe
   // the next tile comes 16 cycles after the previous one at the earliest, in
   // the cycle in which group 13 of that one is evaluated
 `ifndef SYNTHESIS
-  // no assertion judges the state before the first reset, which a random start can fill with anything
+  // no assertion judges the state before the first reset, which a random start can fill with anything.
+  // checks start one edge after the first reset edge, because disable iff reads current values and
+  // would otherwise judge, at that edge, the random state sampled before it
   logic reset_seen;
+  logic reset_done;
 
   initial begin
     reset_seen = 1'b0;
+    reset_done = 1'b0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    reset_done <= reset_seen;
   end
 
   tile_spacing : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     tile_valid |-> !entry_valid && !read_valid && !(busy && group < 4'd13)
   );
 `endif

@@ -246,35 +246,40 @@ module rast_queue
 
   // checks
 `ifndef SYNTHESIS
-  // no assertion judges the state before the first reset, which a random start can fill with anything
+  // no assertion judges the state before the first reset, which a random start can fill with anything.
+  // checks start one edge after the first reset edge, because disable iff reads current values and
+  // would otherwise judge, at that edge, the random state sampled before it
   logic reset_seen;
+  logic reset_done;
 
   initial begin
     reset_seen = 1'b0;
+    reset_done = 1'b0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    reset_done <= reset_seen;
   end
 
-  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !(push && tail_valid && !write));
 
-  read_from_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  read_from_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !(read && write_pointer == read_pointer));
 
-  write_to_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  write_to_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !(write && write_pointer - read_pointer == FULL_LEVEL));
 
-  pointer_consistency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  pointer_consistency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     occupancy == (write_pointer - read_pointer) + POINTER_BITS'(head_valid) + POINTER_BITS'(tail_valid) + POINTER_BITS'(hold_valid));
 
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     occupancy <= FULL_LEVEL);
 
-  release_after_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  release_after_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     release_valid |-> $past(release_capture, PRF_RELEASE_DELAY));
 `endif
 

@@ -235,20 +235,25 @@ module rast_traverse
   assign tile_last = flags.last;
 
 `ifndef SYNTHESIS
-  // no assertion judges the state before the first reset, which a random start can fill with anything
+  // no assertion judges the state before the first reset, which a random start can fill with anything.
+  // checks start one edge after the first reset edge, because disable iff reads current values and
+  // would otherwise judge, at that edge, the random state sampled before it
   logic reset_seen;
+  logic reset_done;
 
   initial begin
     reset_seen = 1'b0;
+    reset_done = 1'b0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    reset_done <= reset_seen;
   end
 
-  no_tile_after_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) traversal_hold |=> !tile_valid);
+  no_tile_after_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) traversal_hold |=> !tile_valid);
 `endif
 
 endmodule

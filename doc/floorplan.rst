@@ -284,7 +284,7 @@ Scan
 
 The top's own flip-flops form thirteen chains, twelve on ``clk`` (``scan_in[32]`` to ``scan_in[43]``) and one on ``hclk`` (``scan_in[44]``), swapped to SDFHx1 after the floorplan and stitched by location after a first global placement, like the slice's. The synchroniser stages (``*sync_stage1*``, ``*sync_stage2*``) lead the first chain of their clock, so that no chain ends on a first stage. The RTL drives each top scan output low through a buffer, and the buffers left without a load by the stitch are removed. Chains 0 to 31 are the slices' and are wired in the RTL.
 
-In run 005 the top had eight ``clk`` chains of 1,724 or 1,725 flip-flops, longer than the 1,500 of the specification, so the top now has twelve. In run 020 the top's thirteen chains hold 48 (``hclk``) to 1,186 flip-flops, and the slices' four chains 1,626 or 1,627 each, which stays open (see the specification, Scan and clock gating).
+In run 005 the top had eight ``clk`` chains of 1,724 or 1,725 flip-flops, longer than the 1,500 of the specification, so the top now has twelve. In run 020 the top's thirteen chains hold 48 (``hclk``) to 1,188 flip-flops, and the slices' four chains 1,626 or 1,627 each, which stays open (see the specification, Scan and clock gating).
 
 Placement
 ~~~~~~~~~

@@ -174,3 +174,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 86,849
      -
      - ``020_top_useful_skew.rst``
+   * - 021
+     - both
+     - 0b5a2fc
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS at both levels
+     - slice +11.2, top +6.9 (sign-off +9.5 and +10.6)
+     - 0
+     - slice +7.2, top +7.2 (sign-off +7.0 and +7.2)
+     - as run 020
+     - 0
+     - 28,865 and 86,849
+     -
+     - ``021_release_rehearsal.rst``

@@ -69,7 +69,7 @@ flat-timing:
 
 # every level from its sources, the whole sign-off of each, then the own checks;
 # every step runs, and the target fails if any of them did
-signoff: slice-final slice-views top-final top-views
+signoff: slice-final slice-views slice-prf-ports top-final top-views
 	status=0; \
 	signoff run signoff/rast_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) || status=1; \

@@ -162,7 +162,7 @@ The top needs the slice's abstract LEF and a timing model at SS, TT and FF. Each
 
 The top's own hand-off views (``top-views``) are written the same way from its final database and SPEF: one session a corner, the functional SDC without its driving cell, and in each session the slice's model and the kit's cells of that corner, with the SRAMs' typical view at every corner. The model keeps the port budgets' exceptions except those given with ``-through`` or ``-to``, which the model writer leaves out with a warning, so it may be tighter than the block. The LEF is the die outline with the top's pins, on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges, and the M9 supply straps as its supply pins.
 
-``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack into the operand register of each of the four register file read ports, that is through each port's read multiplexer. In runs 004 and 021 the least setup slack at SS is 89.0 ps, on the right pipe's second evaluator, and the least hold slack at FF 35.3 ps, and every worst path starts at the port's index register (``runs/signoff/prf_ports_021.txt``). ``make signoff`` writes this report with the views.
+``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack into the operand register of each of the four register file read ports, that is through each port's read multiplexer. In runs 004 and 021 the least setup slack at SS is 89.0 ps, on the right pipe's second evaluator. In run 021 the least hold slack at FF is 35.3 ps. Every worst setup path starts at the port's index register (``runs/signoff/prf_ports_021.txt``). ``make signoff`` writes this report with the views.
 
 .. figure:: images/rast_slice.png
 

@@ -259,6 +259,8 @@ The RTL is frozen at commit 2bce7c6. Later RTL changes need a reason from a repo
 
 Every channel between slices is within 12 um: 4.32 um between columns and 9.6 um between the rows.
 
+The specification's limits hold this outline as goals on the die area, which each level's sign-off checks in its ``goals`` line: ``die_area_um2`` at most 7,247 for ``rast_slice`` (97.956 x 73.98 um) and at most 205,705 for ``rast_top`` (573.696 x 358.56 um).
+
 Timing budgets
 --------------
 

@@ -57,3 +57,7 @@ output_ns = [0.0, 0.56]
 [[goal]]
 figure = "bench_pixel_tests_per_cycle"
 min = 230
+
+[[goal]]
+figure = "die_area_um2"
+max = 205705

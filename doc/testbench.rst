@@ -1,7 +1,7 @@
 Barmouth-RAST testbench
 =======================
 
-The top-level testbench ``rast_tb`` drives one instance ``dut`` of ``rast_top`` through its ports alone and checks it against a reference model written from the specification (Barmouth-RAST specification, all sections) and the interface specification (Barmouth-RAST interface, all sections). The model shares no code with the RTL. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line and prints one ``check`` line per check.
+The top-level testbench ``rast_tb`` drives one instance ``dut`` of ``rast_top`` through its ports alone and checks it against a reference model written from the specification (Barmouth-RAST specification, all sections) and the interface specification (Barmouth-RAST interface, all sections). The model shares no code with the RTL. The queue read latency check also reads a log of reads that the bench's own model of the queue SRAM macro keeps. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line and prints one ``check`` line per check.
 
 Structure
 ---------
@@ -14,7 +14,9 @@ Structure
    * - ``tb/rast_model.sv``
      - Package ``rast_model_pkg``: per-view setup (edge coefficients, normalisation, top-left flags, pixel and tile boxes), the edge test at the extreme sample, the coarse depth store with updates and clears, the expected coverage stream of each (slice, view) in order, and the expected ``GROUPS_LEFT``, ``GROUPS_RIGHT`` and ``PRIMITIVES`` counts. All edge arithmetic is exact 64-bit integer arithmetic.
    * - ``tb/rast_tb.sv``
-     - Clocks, resets, the primitive and depth update drivers, a pipelined AHB-Lite master with a second bus slave, the port monitors and the twelve runs.
+     - Clocks, resets, the primitive and depth update drivers, a pipelined AHB-Lite master with a second bus slave, the port monitors, the queue read latency check and the twelve runs.
+   * - ``tests/models/fakeram_256x128.v``
+     - Model of the queue SRAM macro, and package ``fakeram_256x128_reads`` with the log of its reads.
    * - ``tests/cases/rast_edge_cases.sv``
      - Package ``rast_edge_cases_pkg``: 47 primitives typed from the specification's rules (range ends, off-eye and straddling boxes, zero area, degenerate shapes, and five sets of triangles that tile a region along edges through sample centres).
    * - ``tests/cases/rast_model_check.sv``
@@ -55,11 +57,106 @@ The sixteen coverage interfaces are sampled every cycle into per-(slice, view) s
      - A sample of a tiled region in the edge-case run is covered twice, or the region's sample count differs from the hand count.
    * - Rate and timing
      - ``pixel_tests_per_cycle`` is below 230, a depth update keeps ``depth_ready`` low for more than 14 cycles (8 of waiting plus the read-modify-write), a stream of primitives is taken slower than the traversal's one tile per cycle, or, while all 16 entries of one slice are busy, the primitives of the other slices are not all taken within 150 cycles or do not finish before the busy slice's work.
+   * - Queue read latency
+     - A tile read from a queue reaches the coverage port of its slice and view more than 8 cycles after its read request, a group arrives with no open read of its tile, a logged read names no queue or falls on no ``clk`` edge, or two reads of one queue are less than 16 cycles apart.
    * - Watchdog
      - The run does not finish within ``+watchdog_ns``.
 
+Queue read latency
+~~~~~~~~~~~~~~~~~~
+
+The specification counts six register stages from a queue read to the coverage port and allows 8 (Barmouth-RAST specification, Pipeline). The check measures every read of every queue in every run, through the bench's SRAM model, since no port shows the read.
+
+The model logs a read for every rising ``clk`` edge at which it samples ``ce_in`` at 1 and ``we_in`` at anything but 1, which is exactly when it loads ``rd_out`` from the array. At the next edge it pushes an entry into the queue ``reads`` of package ``fakeram_256x128_reads``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - ``path``
+     - The instance path, from ``%m``
+   * - ``read_time``
+     - The time of the read edge, from the package's ``now()``
+   * - ``address``
+     - ``addr_in`` at the read edge
+   * - ``data``
+     - ``rd_out`` at the next edge, the word that the slice's tile input register loads
+
+The log stays empty until the bench sets ``recording``, so that the four-state check and the scan shift check, which use the same model, log nothing. The model's ports behave as before. The package sits in the model's own file, because the macro's entry in ``signoff/rast_top.toml``, the bench lists of both design files and both own checks name that file alone.
+
+The bench stamps each of its rising ``clk`` edges with ``now()`` and keeps the last 16 stamps. At every edge it empties the log and places each read on the edge with the same stamp, so that both sides use the package's time unit. The macros' clock edges fall in the same time step as the bench's, because the RTL and the sign-off netlist runs have no clock delays. A read that matches none of the last 16 stamps, or two edges with one stamp, fails the check.
+
+The slice and view come from the text of the path. It must contain ``g_queue[N]`` with N from 0 to 7 and exactly one of ``u_left`` and ``u_right``, which the RTL hierarchy (``rast_tb.dut.u_back.g_queue[3].u_left.u_sram.u_macro``) and the flat netlist's escaped instance names (``u_u_back.g_queue[3].u_left.u_sram.u_macro``) both give. A path that does not map fails the check. The tile x and y are decoded from the logged word as ``rast_pkg::queue_entry_t``. The bench takes this one type from the RTL package, so a change of the entry layout in ``rtl/rast_pkg.sv`` moves the decode with it. Nothing else of the RTL is used.
+
+Counting
+^^^^^^^^
+
+The count follows the specification's six stages. It starts at the edge that registers the read request, one edge before the macro samples ``ce_in``, and ends at the edge at which the coverage register loads the group. Both ends are counted, so the latency is the number of edges from the macro's read edge to the edge at which the bench samples ``valid`` with the group, plus one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Register
+   * - R - 1
+     - Read request register
+     - ``read`` in ``rast_queue``
+   * - R
+     - SRAM read
+     - the macro, with ``slice_valid`` beside it
+   * - R + 1
+     - Slice input register
+     - tile input register, ``entry_valid`` in ``rast_fine_pipe``
+   * - R + 2
+     - Register file read
+     - ``read_valid``, the operand register of each evaluator (``u_read``)
+   * - R + 3
+     - Group base
+     - ``base`` of each evaluator, ``busy``, ``group`` at 0
+   * - R + 4
+     - Pixel signs with the coverage register
+     - ``cov_valid`` and the coverage fields
+   * - R + 5
+     - (the bench samples ``valid``)
+     -
+
+The fine pipe steps its group counter from 0 to 15 in consecutive cycles and sets ``valid`` only for a group with a covered sample. Group g of a tile is therefore loaded g cycles after the slot of group 0, and the check subtracts g. Without that, a tile whose first groups cover nothing would look late by the number of empty groups, which is a property of the primitive and not of the pipeline.
+
+Matching
+^^^^^^^^
+
+Reads are kept in read order in a list for each (slice, view). At each edge the check takes every group sampled with ``valid`` at 1. A group with the tile x and y and the group 0 slot of the tile that the previous match opened is a later group of that tile and needs nothing more. Any other group is the first group of a new tile. It is matched to the newest open read of its slice and view with the same tile x and y that was read no later than the slot of group 0. The latency is counted from that read, and the read and every older open read of the list are closed. The older ones are counted as reads without a group.
+
+This is sound for the following reasons.
+
+- Each (slice, view) has one queue and one fine pipe, and the pipe takes the tiles in the order the queue reader reads them, one at a time. A read older than the matched one was a tile that had its whole 16-cycle window before this one, so none of its groups can still arrive.
+- Reads of one queue are at least 16 cycles apart, because the fine pipe takes one tile every 16 cycles. The check fails a run in which it sees two reads of one queue closer than that, and in all runs they were exactly 16 apart at the closest. An older open read of the same tile would therefore give a latency at least 16 higher than the newest, and the newest is the right read for every latency up to 16 cycles, twice the limit.
+- A tile that passes the tile test at its extreme sample but covers no sample sends no group. Its read is closed as a read without a group when a later tile of the list is matched, or at the end of the run.
+- A tile that the model marks optional (an update racing a traversal read of the same tile) is either queued and read like any other or rejected and never read, so it needs no rule of its own.
+
+Taking the oldest open read of the same tile instead fails the ``edges`` run. Two primitives put the same tile into one queue back to back, the first of them covering no sample there, and the second one's groups were counted from the first one's read, 22 cycles (4 late reads). The line of a run counts the matches that passed over an older open read of the same tile.
+
+The rule is not sound in these cases.
+
+- In a design with a latency over 16 cycles, a group can be matched to a newer read of the same tile and measured 16 cycles short. Only tiles that the same queue reads again within the latency are affected, and the other reads of the run still show the true latency.
+- The match knows the tile but not the primitive. A group with the right tile, slot and view but the wrong primitive is left to the coverage stream check.
+- A later group that leaves outside its tile's slot (a stall inside a tile) is taken as the first group of a new tile. It then fails as a group without a read, unless a newer read of the same tile is open.
+- A read whose tile sends no group has no latency to measure. Such reads are counted, not judged.
+
+While ``rst_n`` is low, and before the bench arms its monitors, no coverage is judged. Every open read is then closed and counted as cut by reset, because the slices drop the tiles in flight, and reads made in that time are not taken. A group that matches no open read fails the check, which also keeps a broken log from passing on no reads.
+
+The check prints one line at the end of every run, for example::
+
+   check edges.queue_latency ok: 2412 reads, 6 to 6 cycles from read request to first group, limit 8; 14 reads without a group, 0 cut by reset, 2 matched past an older open read of the same tile
+
+On a miss the line starts with the number of late reads, of groups without a read, of reads not placed and of reads too close, followed by the first miss with its slice, view, tile, address, read cycle, group and latency, and the run ends in ``BENCH FAIL``.
+
 Runs
 ----
+
+Every run ends with the queue read latency check, named after the run (``workload.queue_latency``).
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +217,7 @@ Runs
 Results
 -------
 
-The table gives the twelve runs in Verilator 5.046 (``--binary --timing``, one thread per run) on commit c1893c0, whose RTL is that of 336e91b, and in the team's four-state simulator (seed 1) on the RTL of the assertion guard change below, which is the frozen RTL with only its simulation code changed. The ``both_reset`` run of the four-state simulator starts from random two-state contents of ``rast_top``. Verilator times are wall-clock seconds of the run without the build, four-state times include the compile. The sign-off command's ``bench`` check repeats the Verilator runs on every sign-off run.
+The table gives the twelve runs in Verilator 5.046 (``--binary --timing``, one thread per run) on commit c1893c0, whose RTL is that of 336e91b, and in the four-state simulator (seed 1) on the RTL of the assertion guard change below, which is the frozen RTL with only its simulation code changed. The ``both_reset`` run of the four-state simulator starts from random two-state contents of ``rast_top``. Verilator times are wall-clock seconds of the run without the build, four-state times include the compile. The sign-off command's ``bench`` check repeats the Verilator runs on every sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +316,142 @@ The counters advance by 16 when a tile is read from a queue, so a window can rea
 
 The parts added for the sign-off mutant check measure the following on this RTL. The 64 primitives of each busy-slice part are taken in 63 cycles, and the other slices' coverage ends 122 cycles before the busy slice's, in all 24 parts. The full-queue triangle sends at least 724 tiles to each queue. ``STATUS.IDLE`` is 0 in every read of the lone-primitive sweep that overlaps owed coverage.
 
+The queue read latency was measured on the RTL of commit a3e343c with the bench and SRAM model described here, in the four-state simulator (seed 1, each run's own seed, ``+seed=1`` for ``random``) and in Verilator 5.046 as the sign-off command builds it (``signoff run signoff/rast_top.toml --only design,bench``). Every first group of every run reached the port 6 cycles after its read request, in both simulators. The read counts differ between the simulators, as does the number of primitives that the time-windowed runs take (463 and 462 in ``disparity``). The sign-off gate-level check ran the twelve runs on the synthesized netlist and on the final netlist of top run 025 (``rast_top.v`` with MD5 8eaa5069), each from three random starts and from all ones. All 96 runs passed and printed the same line as the sign-off RTL run, 6 to 6 cycles. The ``both_reset`` run of the four-state simulator from random starts 1 to 3 of ``rast_top`` gives the same line as from reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Four-state reads
+     - Without a group
+     - Cut by reset
+     - Verilator reads
+     - Without a group
+     - Cut by reset
+     - Latency (cycles)
+   * - workload
+     - 12,131
+     - 15
+     - 0
+     - 12,077
+     - 11
+     - 0
+     - 6 to 6
+   * - disparity
+     - 18,509
+     - 61
+     - 0
+     - 18,378
+     - 86
+     - 0
+     - 6 to 6
+   * - bar
+     - 26,002
+     - 0
+     - 0
+     - 26,002
+     - 0
+     - 0
+     - 6 to 6
+   * - tiles
+     - 7,120
+     - 80
+     - 0
+     - 7,118
+     - 68
+     - 0
+     - 6 to 6
+   * - depth
+     - 3,428
+     - 0
+     - 0
+     - 3,428
+     - 0
+     - 0
+     - 6 to 6
+   * - clear
+     - 1,430
+     - 0
+     - 0
+     - 1,430
+     - 0
+     - 0
+     - 6 to 6
+   * - core_reset
+     - 1,084
+     - 6
+     - 34
+     - 1,138
+     - 19
+     - 43
+     - 6 to 6
+   * - fabric_reset
+     - 1,402
+     - 26
+     - 0
+     - 1,155
+     - 17
+     - 0
+     - 6 to 6
+   * - both_reset
+     - 1,443
+     - 9
+     - 6
+     - 1,901
+     - 13
+     - 12
+     - 6 to 6
+   * - ahb
+     - 58
+     - 0
+     - 0
+     - 58
+     - 0
+     - 0
+     - 6 to 6
+   * - edges
+     - 2,412
+     - 14
+     - 0
+     - 2,412
+     - 14
+     - 0
+     - 6 to 6
+   * - random
+     - 11,885
+     - 319
+     - 0
+     - 10,176
+     - 232
+     - 0
+     - 6 to 6
+
+In ``edges`` (both simulators) and in ``tiles`` (Verilator), 2 first groups were matched past an older open read of the same tile. The closest reads of one queue were 16 cycles apart in every four-state run.
+
+The check was seen to fail on a copy of the RTL with extra register stages on the queue read path (``build/scratch_latency/bad_rtl2``). Each stage delays ``rd_out`` and the tile's valid together in ``rast_queue``, after the macro and ahead of the release timers. The spacing count that ends the queue's idle state grows by one per stage, so the register file releases and ``STATUS.IDLE`` stay consistent and reads stay 16 cycles apart. Three stages are the fewest that exceed the limit. In the ``tiles`` run they fail the latency check and no other check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra stages
+     - Latency (cycles)
+     - Result
+   * - 0
+     - 6
+     - pass, all twelve runs
+   * - 2
+     - 8
+     - pass, ``tiles``
+   * - 3
+     - 9
+     - ``queue_latency`` fails in ``tiles``, every other check passes
+
+The ``tiles`` run with three stages ends::
+
+   MISS t=9653.367 ns cycle 13990: check tiles.queue_latency failed: 7042 late, 0 groups without a read, 0 reads not placed, 0 reads too close, first slice 3 left tile (5,3) address 0 read at cycle 298, group 5 at cycle 311, latency 9; 7122 reads, 9 to 9 cycles from read request to first group, limit 8; 80 reads without a group, 0 cut by reset
+   summary: 61 checks, 4243 primitives, 58 updates, 50892 groups, 0 clears, 1 core resets, 1 misses
+   BENCH FAIL
+
 Each check was seen to fail once on a planted fault in a copy of the bench or the model: a corrupted expected mask, expected group counts off by one per tile, a rate goal above the peak, a model that ignores updates, a model that misses a clear, a race tile that is not optional, an ERROR expected for a legal access, a two-cycle ERROR not recognised, a double-recorded region, a wrong expected register value, an inverted IDLE expectation, a wrap bound one cycle tight, a ``depth_ready`` limit below the measured 10 cycles, a short watchdog, and a corrupted hand-worked mask in the model check. The checks of the later parts were seen to fail on RTL mutants, in a copy of the RTL and in the sign-off mutant check:
 
 .. list-table::
@@ -261,7 +494,7 @@ Each level's sign-off mutant check passes with one survivor, and no test at the 
 Limits of the bench
 -------------------
 
-The register file allocation, the queue fill levels and the traversal's holds are not visible at the ports. They are covered through their effects on coverage order, throughput and the acceptance times of primitives. The latency from a queue read to the coverage port is not checked. ``ahb_hrdata`` is checked only in the data phase of a read, where AHB-Lite defines it. The bench does not drive ``scan_en`` or the scan chains.
+The register file allocation, the queue fill levels and the traversal's holds are not visible at the ports. They are covered through their effects on coverage order, throughput and the acceptance times of primitives. The latency from a queue read to the coverage port is measured through the bench's SRAM model, not at a port. It therefore depends on that model standing for every queue macro, on the macros' clock edges falling in the time step of the bench's ``clk`` edge (true of the RTL and of the sign-off netlist runs, which have no delays), and on the queue entry layout of ``rast_pkg``. Its matching knows tiles, not primitives, and is exact only for latencies up to 16 cycles (Queue read latency, above). ``ahb_hrdata`` is checked only in the data phase of a read, where AHB-Lite defines it. The bench does not drive ``scan_en`` or the scan chains.
 
 Own checks
 ----------

@@ -367,6 +367,7 @@ module rast_tb;
     cycle = cycle + 1;
     if (bench_armed)
       core_monitor();
+    queue_latency_monitor();
   end
 
   function automatic void core_monitor();
@@ -514,6 +515,214 @@ module rast_tb;
                      region, view, tile_x, tile_y, group, union_mask[key] & mask));
     end
     union_mask[key] = union_mask[key] | mask;
+  endfunction
+
+  // queue read latency, from the reads that the queue macros' model logs
+
+  localparam int QUEUE_LATENCY_LIMIT = 8;
+  localparam int EDGE_HISTORY = 16;
+  localparam int READ_SPACING = 16;
+
+  typedef struct {
+    int tile_x;
+    int tile_y;
+    longint read_cycle;
+    logic [7:0] address;
+  } queue_read_t;
+
+  realtime edge_time[EDGE_HISTORY];
+  bit edge_live[EDGE_HISTORY];
+  int queue_of_path[string];
+  queue_read_t open_reads[16][$];
+  longint last_read_cycle[16];
+  bit tile_open[16];
+  longint tile_base[16];
+  int tile_open_x[16];
+  int tile_open_y[16];
+  longint latency_reads;
+  longint latency_matched;
+  longint latency_empty;
+  longint latency_cut;
+  longint latency_late;
+  longint latency_orphans;
+  longint latency_unplaced;
+  longint latency_shared;
+  longint latency_close;
+  int latency_min;
+  int latency_max;
+  string latency_first_miss;
+
+  function automatic void latency_miss(string message);
+    if (latency_first_miss == "")
+      latency_first_miss = message;
+  endfunction
+
+  // slice and view of a macro instance, 2 * slice + view, from its path in the RTL or the netlist
+  function automatic int queue_index(string path);
+    int slice;
+    int view;
+    int close;
+    string digits;
+    slice = -1;
+    view = -1;
+    for (int k = 0; k < path.len(); k++) begin
+      if (slice < 0 && path.substr(k, k + 7) == "g_queue[") begin
+        close = k + 8;
+        while (close < path.len() && path.substr(close, close) != "]")
+          close++;
+        digits = path.substr(k + 8, close - 1);
+        if (close < path.len() && digits.len() > 0 && $sformatf("%0d", digits.atoi()) == digits)
+          slice = digits.atoi();
+      end
+      if (slice >= 0 && path.substr(k, k + 5) == "u_left")
+        view = view < 0 ? 0 : 2;
+      if (slice >= 0 && path.substr(k, k + 6) == "u_right")
+        view = view < 0 ? 1 : 2;
+    end
+    if (slice < 0 || slice > 7 || view < 0 || view > 1)
+      return -1;
+    return 2 * slice + view;
+  endfunction
+
+  function automatic void queue_latency_monitor();
+    fakeram_256x128_reads::read_t logged;
+    rast_pkg::queue_entry_t entry;
+    queue_read_t read;
+    int queue;
+    int age;
+    int found;
+    int latency;
+    longint base;
+
+    edge_time[cycle % EDGE_HISTORY] = fakeram_256x128_reads::now();
+    edge_live[cycle % EDGE_HISTORY] = bench_armed && rst_n === 1'b1;
+    if (cycle > 1 && edge_time[cycle % EDGE_HISTORY] == edge_time[(cycle - 1) % EDGE_HISTORY]) begin
+      latency_unplaced++;
+      latency_miss($sformatf("clk edges %0d and %0d have one time stamp", cycle - 1, cycle));
+    end
+
+    // new reads
+    while (fakeram_256x128_reads::reads.size() > 0) begin
+      logged = fakeram_256x128_reads::reads.pop_front();
+      age = -1;
+      for (int k = 0; k < EDGE_HISTORY && k < cycle && age < 0; k++)
+        if (edge_time[(cycle - k) % EDGE_HISTORY] == logged.read_time)
+          age = k;
+      if (age < 0) begin
+        latency_unplaced++;
+        latency_miss($sformatf("read of %s on none of the last %0d clk edges", logged.path, EDGE_HISTORY));
+        continue;
+      end
+      if (!edge_live[(cycle - age) % EDGE_HISTORY])
+        continue;
+      if (!queue_of_path.exists(logged.path))
+        queue_of_path[logged.path] = queue_index(logged.path);
+      queue = queue_of_path[logged.path];
+      if (queue < 0) begin
+        latency_unplaced++;
+        latency_miss({"read of ", logged.path, ", which names no queue"});
+        continue;
+      end
+      entry = rast_pkg::queue_entry_t'(logged.data);
+      read.tile_x = int'(entry.tile_x);
+      read.tile_y = int'(entry.tile_y);
+      read.read_cycle = cycle - age;
+      read.address = logged.address;
+      if (read.read_cycle - last_read_cycle[queue] < READ_SPACING) begin
+        latency_close++;
+        latency_miss($sformatf("slice %0d %s reads at cycles %0d and %0d", queue / 2, queue % 2 == 0 ? "left" : "right",
+                               last_read_cycle[queue], read.read_cycle));
+      end
+      last_read_cycle[queue] = read.read_cycle;
+      open_reads[queue].push_back(read);
+      latency_reads++;
+    end
+
+    // no coverage is judged in reset, and the slices drop the tiles in flight
+    if (!bench_armed || rst_n !== 1'b1) begin
+      for (int i = 0; i < 16; i++) begin
+        latency_cut += open_reads[i].size();
+        open_reads[i].delete();
+        last_read_cycle[i] = -READ_SPACING;
+        tile_open[i] = 0;
+      end
+      return;
+    end
+
+    for (int i = 0; i < 16; i++) begin
+      if (cov_valid[i] !== 1'b1)
+        continue;
+
+      // later groups of the open tile share its group 0 slot
+      base = cycle - longint'(cov_group[i]);
+      if (tile_open[i] && tile_base[i] == base && tile_open_x[i] == int'(cov_tile_x[i])
+          && tile_open_y[i] == int'(cov_tile_y[i]))
+        continue;
+
+      // the newest open read of this tile at or before group 0's slot; reads of one queue are at least 16 cycles
+      // apart, so an older read of the same tile would give a latency over 16
+      found = -1;
+      for (int k = 0; k < open_reads[i].size() && open_reads[i][k].read_cycle <= base; k++)
+        if (open_reads[i][k].tile_x == int'(cov_tile_x[i]) && open_reads[i][k].tile_y == int'(cov_tile_y[i]))
+          found = k;
+      tile_open[i] = 0;
+      if (found < 0) begin
+        latency_orphans++;
+        latency_miss($sformatf("slice %0d %s tile (%0d,%0d) group %0d at cycle %0d, no open read of this tile",
+                               i / 2, i % 2 == 0 ? "left" : "right", cov_tile_x[i], cov_tile_y[i], cov_group[i],
+                               cycle));
+        continue;
+      end
+      for (int k = 0; k < found; k++)
+        if (open_reads[i][k].tile_x == int'(cov_tile_x[i]) && open_reads[i][k].tile_y == int'(cov_tile_y[i])) begin
+          latency_shared++;
+          break;
+        end
+
+      // edges from the read request register to the coverage register, counted from group 0's slot
+      latency = int'(cycle - open_reads[i][found].read_cycle) + 1 - int'(cov_group[i]);
+      latency_matched++;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > QUEUE_LATENCY_LIMIT) begin
+        latency_late++;
+        latency_miss($sformatf({"slice %0d %s tile (%0d,%0d) address %0d read at cycle %0d, ",
+                                "group %0d at cycle %0d, latency %0d"},
+                               i / 2, i % 2 == 0 ? "left" : "right", cov_tile_x[i], cov_tile_y[i],
+                               open_reads[i][found].address, open_reads[i][found].read_cycle, cov_group[i], cycle,
+                               latency));
+      end
+
+      // the slice takes tiles in read order, so the older open reads have no group
+      latency_empty += found;
+      repeat (found + 1)
+        void'(open_reads[i].pop_front());
+      tile_open[i] = 1;
+      tile_base[i] = base;
+      tile_open_x[i] = int'(cov_tile_x[i]);
+      tile_open_y[i] = int'(cov_tile_y[i]);
+    end
+  endfunction
+
+  function automatic void report_queue_latency();
+    string detail;
+    for (int i = 0; i < 16; i++)
+      latency_empty += open_reads[i].size();
+    if (latency_matched > 0)
+      detail = $sformatf("%0d reads, %0d to %0d cycles from read request to first group, limit %0d", latency_reads,
+                         latency_min, latency_max, QUEUE_LATENCY_LIMIT);
+    else
+      detail = $sformatf("%0d reads, no group", latency_reads);
+    detail = $sformatf("%s; %0d reads without a group, %0d cut by reset", detail, latency_empty, latency_cut);
+    if (latency_shared > 0)
+      detail = $sformatf("%s, %0d matched past an older open read of the same tile", detail, latency_shared);
+    if (latency_late > 0 || latency_orphans > 0 || latency_unplaced > 0 || latency_close > 0)
+      detail = $sformatf("%0d late, %0d groups without a read, %0d reads not placed, %0d reads too close, first %s; %s",
+                         latency_late, latency_orphans, latency_unplaced, latency_close, latency_first_miss, detail);
+    report({test_name, ".queue_latency"}, latency_late == 0 && latency_orphans == 0 && latency_unplaced == 0
+           && latency_close == 0, detail);
   endfunction
 
   // fabric side monitor
@@ -2096,6 +2305,27 @@ module rast_tb;
     groups_seen = 0;
     last_group_cycle = 0;
     overlap_found = 0;
+    for (int k = 0; k < EDGE_HISTORY; k++) begin
+      edge_time[k] = 0.0;
+      edge_live[k] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      last_read_cycle[i] = -READ_SPACING;
+      tile_open[i] = 0;
+    end
+    latency_reads = 0;
+    latency_matched = 0;
+    latency_empty = 0;
+    latency_cut = 0;
+    latency_late = 0;
+    latency_orphans = 0;
+    latency_unplaced = 0;
+    latency_shared = 0;
+    latency_close = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    latency_first_miss = "";
+    fakeram_256x128_reads::recording = 1;
     ahb_sample_ready = 1'b1;
     ahb_sample_resp = 1'b0;
     ahb_sample_rdata = '0;
@@ -2164,6 +2394,7 @@ module rast_tb;
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
+    report_queue_latency();
 
     $display("summary: %0d checks, %0d primitives, %0d updates, %0d groups, %0d clears, %0d core resets, %0d misses",
              checks, primitives_accepted, updates_accepted, groups_seen, clears_applied, core_resets_seen, failures);

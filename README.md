@@ -23,6 +23,7 @@ Both levels are **signed off**: the sign-off command gives SIGNOFF PASS on the s
 | Slice utilization | 62% outline | outline at 62%, 68.6% placed | | sign-off figures |
 | Channels between slices | <= 12 um | | 4.32 um between columns, 9.6 um between rows | floorplan check |
 | Pixel tests per cycle | >= 230 of 256 | | 255.9 on the workload run | sign-off `bench` |
+| Queue read to coverage port | <= 8 cycles | | 6 in every bench run, from the read request register to the coverage register | the bench's `queue_latency` check, in sign-off `bench` and `gatesim` (`doc/testbench.rst`) |
 | Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.6% | sign-off `coverage` |
 | Cells | estimate 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 28,869 placed | 54,046 synthesized, 86,849 final | sign-off `size`, runs 020 and 021 |
 | Scan chains | at most about 1,500 flip-flops | 1,627 (four chains, listed as pending) | 1,188 | floorplan check |

@@ -26,7 +26,7 @@ SLICE_SYNTH = $(BUILD)/slice/synth
 SLICE = $(BUILD)/slice
 SLICE_ORFS_DIR = $(SLICE)/orfs
 SLICE_RESULTS = $(SLICE_ORFS_DIR)/results/asap7/rast_slice/base
-SLICE_FLOW_FILES = $(wildcard flow/rast_slice/*) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl cts_repair.tcl)
+SLICE_FLOW_FILES = $(wildcard flow/rast_slice/*) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl cts_repair.tcl spare_cells.tcl)
 
 # cells the layout never uses: the kit's slow and weak cells, RVT, flip-flops without a scan twin, latches and clock gates
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFHQN* DFFL* DFFASRHQN* DHL* DLL* SDFL* ICG*
@@ -169,7 +169,7 @@ $(SLICE_VIEWS)/rast_slice_merge.gds: $(SLICE_FINAL)/rast_slice.gds flow/common/g
 $(SLICE_VIEWS)/rast_slice.lef: $(SLICE_FINAL)/rast_slice.gds $(SLICE_VIEWS)/rast_slice.views.sdc flow/common/write_views.tcl
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_lef CORNERS=slow VIEW_LEF=$(CURDIR)/$@ > $(SLICE_VIEWS)/views_lef.log 2>&1 || { tail -30 $(SLICE_VIEWS)/views_lef.log; exit 1; }
 
-# worst setup and hold into each register file read port's operand register, at SS and FF
+# worst setup and hold of the register file's read ports and its write port, at SS and FF
 SLICE_REPORTS = $(SLICE)/reports
 PRF_READ_PORTS = u_pipe_left.u_eval_0 u_pipe_left.u_eval_1 u_pipe_right.u_eval_0 u_pipe_right.u_eval_1
 slice-prf-ports: $(SLICE_REPORTS)/prf_ports_SS.rpt $(SLICE_REPORTS)/prf_ports_FF.rpt
@@ -232,7 +232,7 @@ TOP = $(BUILD)/top
 TOP_ORFS_DIR = $(TOP)/orfs
 TOP_RESULTS = $(TOP_ORFS_DIR)/results/asap7/rast_top/base
 TOP_SLICE_VIEWS = $(addprefix $(SLICE_VIEWS)/,rast_slice.lef rast_slice_SS.lib rast_slice_FF.lib rast_slice_merge.gds)
-TOP_FLOW_FILES = $(wildcard flow/rast_top/*) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl) $(TOP_SETTINGS_TCL)
+TOP_FLOW_FILES = $(wildcard flow/rast_top/*) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl spare_cells.tcl) $(TOP_SETTINGS_TCL)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk PROJECT_DIR=$(CURDIR) \

@@ -253,6 +253,8 @@ Clock
 
 The top's own sinks are grouped by region: the north and the south half of the west region, and the north and south strip of each slice column. The strip roots stand beyond each slice's outer edge and are fed over the slice on M7, and the roots of the west halves stand in the front end column at the middle of each half. A clock gate whose registers lie in more than one region is copied once for each further region, on the same enable and scan enable, so that no gate's tree spans two regions. Gates are then moved to the middle of their registers, and the gates of a region form a group of their own, fed one stage higher on the trunk, because a gate and the tree behind it add about one trunk stage. The tree builder then builds a tree of SLVT buffers under each group root, under each gate and for ``hclk``, and leaves the trunk as it is.
 
+The registers of the allocation ring (``CLOCK_WEST_SINKS``, ``u_front.u_alloc.g_ring*``) stay on the west groups wherever the placer puts them. The ring is one timing loop through the front end, from each slice's free flag through the broadcast's pop to every ring's count, and the placer spreads its registers from the front end column into the strips beside it. In run 022 a ring register on a strip group launched 100 ps after the capturing one on a west group, with on-chip variation on both branches, and the path missed by 123 ps at global route. With the whole ring on the west groups the tree branches between its registers only below the west roots.
+
 The SRAM clock pins are off the net while the tree is built, since the tree builder would clock them on a separate macro tree well ahead of the flip-flops that launch their inputs. After the tree each is hung on its region's SRAM branch, which also leaves the trunk one stage higher, through a buffer at its clock pin.
 
 Every group is then balanced to the slices' flip-flops. The target is the mean arrival at the slice clock pins plus the slice's own mean insertion at SS (``SLICE_CLOCK_INSERTION``, 170 ps from the slice's final layout). Buffers are added in front of each group root until its mean register arrival is within 10 ps of the target, in front of each gate for the registers behind it, and in front of each SRAM clock pin. The SRAMs are balanced to 10 ps ahead of the target (``SRAM_CLOCK_ADVANCE``), because the macros want 50 ps of hold on every input at every corner. At the registers' own arrival that took about 10,500 hold buffers on the write data alone. The read paths gain the advance, and the write paths, which start at a register, have it to spare. An advance of 40 ps, set on the tree's estimates, put the SRAMs 66 ps ahead of the registers' mean arrival in the flat timing of the routed top (run 012), and 140 ps before the latest register, over the 120 ps of skew that the specification allows. After the tree the scan chains are walked again along its leaves, as in the slice.
@@ -284,7 +286,42 @@ Scan
 
 The top's own flip-flops form thirteen chains, twelve on ``clk`` (``scan_in[32]`` to ``scan_in[43]``) and one on ``hclk`` (``scan_in[44]``), swapped to SDFHx1 after the floorplan and stitched by location after a first global placement, like the slice's. The synchroniser stages (``*sync_stage1*``, ``*sync_stage2*``) lead the first chain of their clock, so that no chain ends on a first stage. The RTL drives each top scan output low through a buffer, and the buffers left without a load by the stitch are removed. Chains 0 to 31 are the slices' and are wired in the RTL.
 
-In run 005 the top had eight ``clk`` chains of 1,724 or 1,725 flip-flops, longer than the 1,500 of the specification, so the top now has twelve. In run 020 the top's thirteen chains hold 48 (``hclk``) to 1,188 flip-flops, and the slices' four chains 1,626 or 1,627 each, which stays open (see the specification, Scan and clock gating).
+In run 005 the top had eight ``clk`` chains of 1,724 or 1,725 flip-flops, longer than the 1,500 that the plan then gave, so the top now has twelve. The plan allows at most 1,700 flip-flops a chain and keeps the top's own chains shorter than the slice's longest (Barmouth-RAST specification, Scan and clock gating). In run 020 the top's thirteen chains hold 48 (``hclk``) to 1,188 flip-flops, and the slices' four chains 1,626 or 1,627 each. The floorplan check holds both levels to these two bounds.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for logic fixes made in metal alone. ``flow/common/spare_cells.tcl`` places them at the end of the floorplan stage, after the taps and the grid and before global placement, on the slice through ``POST_PDN_TCL`` and on the top after the bump points (``flow/rast_top/pdn_post.tcl``). Each group lies in one row and holds the cells of ``SPARE_GROUP`` and one ``TIELOx1`` that drives every input of the group. Outputs are left open. The cells are named ``spare_<group>_<function>_<copy>``, the tie cell ``spare_<group>_tie`` and its net ``spare_<group>_low``. They are fixed and ``dont_touch``, so that no repair, resizing or buffer removal changes them, and the top's scan stitch keeps the spare buffer, which has no load like the scan output buffers that it removes. They hold no flip-flop, so no chain passes through them.
+
+The mix follows the functions that the synthesized logic uses most. In the slice netlist these are inverters (6,882), AO332 (2,110), AO32 (1,704), full adders (1,125), AO221, AND2, OR2, AO21, OR5 and OA21, and in the top netlist inverters (13,255), AO32 (5,734), full adders (2,937), XOR2 (2,496), AND2, AO332, AO21, OR2, OA21 and NOR2. A group takes two inverters, one buffer, two NAND2 and two NOR2, from which any small function can be built, and one each of AND2, OR2, AO21, OA21, AOI22, OAI22, XOR2 and AO32. Full adders and the five- and eight-input gates are left out, since a fix can build them from the rest. The cells are LVT in the drive strengths that the layout itself uses (x1 and x2, no ``xp`` cell). A group is 15 cells and a tie cell, 5.508 um long and 1.487 um^2.
+
+The groups stand on a regular grid in each region of rows. A region is a run of abutting rows of one extent outside the clock trunk's corridor (the soft blockage of the slice row channel), that is one of the standard cell areas between the macros, and the rows stop 2.16 um from every macro, so no group enters a macro's halo. Each region is cut into equal cells of at most 1.414 times ``SPARE_DISTANCE`` a side, and a group stands at the middle of each cell, in the nearest row with room, clear of taps. No point of a region is then farther than ``SPARE_DISTANCE`` from the point that its group was placed for. The distance is chosen per level so that the spare cells come to about 1% of the final standard cell area. The top's narrow regions (the depth columns' logic strips, the bands beside the slices and the strips between the queue macros) need their own groups, so the top takes more groups than a grid over its whole area would at the same distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slice
+     - Top
+   * - ``SPARE_DISTANCE``
+     - 12 um
+     - 40 um
+   * - Regions, grid cell side
+     - 1, 16.97 um
+     - 28, 56.57 um
+   * - Groups
+     - 30 (6 x 5)
+     - 84
+   * - Spare cells and area
+     - 480, 44.6 um^2
+     - 1,344, 124.9 um^2
+   * - Share of the standard cell area at the floorplan
+     - 1.05% of 4,264.0 um^2
+     - 1.36% of 9,213.5 um^2
+
+A metal-only change connects a spare's inputs to the logic in place of the tie net and its output to the new load, and leaves the other cells of the group on the tie cell.
+
+The floorplan check reads each level's final layout and requires complete groups, fixed cells, every spare input on its own group's tie cell and every output open, no spare cell within a macro's halo or the corridor, spare cells of 0.8 to 1.5% of the other standard cells, and every standard cell outside the corridor within ``SPARE_DISTANCE`` and a group's length (5.5 um) of a group's centre. The corridor's own cells, the trunk and the drivers of the slices' inner pins, cannot have a group beside them, and the check reports their farthest distance apart.
 
 Placement
 ~~~~~~~~~

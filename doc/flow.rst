@@ -149,9 +149,9 @@ Routing
 
 Global routing uses the platform's layer adjustments on M2 to M6 and repairs setup and hold once more with the routes' parasitics. Detailed routing starts only from a global route without overflow and with both corners met at the route estimate. In run 004 the global route left no overflow, its tightest gcell at 86% of what the detailed router can fill, and the detailed router ended with no violations and 173,631 um of signal wire. The empty sites are then filled with LVT filler and decap cells.
 
-Misses that remain after detailed routing are repaired by an ECO stage on the routed database. It extracts the parasitics, takes the fillers out, repairs setup and hold at both corners with the flow's hold margin of 5 ps, legalizes the new cells, routes again only the nets that the repair touched and fills the rows again. In run 004 it cleared a hold miss of 1.7 ps at FF from ``scan_in[0]`` into the first flip-flop of its chain. It added 314 hold buffers, since it also brings every other end up to the 5 ps margin, and the router again ended with no violations.
+Misses that remain after detailed routing are repaired by an ECO stage on the routed database. It extracts the parasitics, takes the fillers out, repairs setup and hold at both corners with the flow's hold margin of 5 ps and a setup margin of 10 ps (``ECO_SETUP_MARGIN``), legalizes the new cells, routes again only the nets that the repair touched and fills the rows again. In run 004 it cleared a hold miss of 1.7 ps at FF from ``scan_in[0]`` into the first flip-flop of its chain. It added 314 hold buffers, since it also brings every other end up to the 5 ps margin, and the router again ended with no violations. The hold repair may spend setup slack down to the setup margin. At a margin of 0 it took the routed slice of run 022, which carries the spare cells, from +8.8 to +0.6 ps at SS with 313 hold buffers, so the margin now keeps the setup that routing left.
 
-The top's ECO stage (``flow/rast_top/eco.tcl``) works the same way, with three additions. Setup is repaired to a margin of 25 ps (``ECO_SETUP_MARGIN``), and paths into the SRAMs, whose timing views are typical only, get 30 ps more (``ECO_MACRO_MARGIN``), because sign-off read the routed top 15 to 19 ps worse than the flow's extraction at such ends. Every SLVT cell outside the clock tree whose outputs keep 105 ps of setup slack takes its LVT twin (``ECO_RECOVER_SLACK``), which keeps the top's SLVT share near 20%. A register still under 5 ps of setup slack after the last repair takes one LVT buffer in front of its clock pin (``ECO_SKEW_*``), where the paths that it launches keep 30 ps of setup slack and the paths that it captures 15 ps of hold. In run 020 two registers took one, and the final setup went from -3.0 to +6.9 ps at SS.
+The top's ECO stage (``flow/rast_top/eco.tcl``) works the same way, with three additions. Setup is repaired to a margin of 25 ps (``ECO_SETUP_MARGIN``), and paths into the SRAMs, whose timing views are typical only, get 30 ps more (``ECO_MACRO_MARGIN``), because sign-off read the routed top 15 to 19 ps worse than the flow's extraction at such ends. Every SLVT cell outside the clock tree whose outputs keep 105 ps of setup slack takes its LVT twin (``ECO_RECOVER_SLACK``), which keeps the top's SLVT share near 20%. A register still under 5 ps of setup slack after the last repair takes one LVT buffer in front of its clock pin (``ECO_SKEW_*``), where the paths that it launches keep 30 ps of setup slack and the paths that it captures 15 ps of hold. In run 020 two registers took one, and the final setup went from -3.0 to +6.9 ps at SS. The SRAMs are left out of this step. Their Liberty does not mark them as macros, and in run 022 a BUFx2 in front of an SRAM clock pin (42 fF) read 280 ps of slew and clocked the macro 190 ps late, so the step now skips every instance whose master is a block.
 
 Final database and views
 ------------------------
@@ -162,7 +162,7 @@ The top needs the slice's abstract LEF and a timing model at SS, TT and FF. Each
 
 The top's own hand-off views (``top-views``) are written the same way from its final database and SPEF: one session a corner, the functional SDC without its driving cell, and in each session the slice's model and the kit's cells of that corner, with the SRAMs' typical view at every corner. The model keeps the port budgets' exceptions except those given with ``-through`` or ``-to``, which the model writer leaves out with a warning, so it may be tighter than the block. The LEF is the die outline with the top's pins, on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges, and the M9 supply straps as its supply pins.
 
-``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack into the operand register of each of the four register file read ports, that is through each port's read multiplexer. In runs 004 and 021 the least setup slack at SS is 89.0 ps, on the right pipe's second evaluator. In run 021 the least hold slack at FF is 35.3 ps. Every worst setup path starts at the port's index register (``runs/signoff/prf_ports_021.txt``). ``make signoff`` writes this report with the views.
+``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack of the register file's ports. For each of the four read ports it takes the paths into the port's operand register, that is through its read multiplexer. For the write port it takes the ``prf_*`` inputs into the write register, that register into the entries' data and into their clock gates, and each entry into every read port's operand register, the path on which data written in one cycle is read in the next. In runs 004 and 021 the least setup slack at SS is 89.0 ps, on the right pipe's second evaluator. In run 021 the least hold slack at FF is 35.3 ps. Every worst setup path starts at the port's index register (``runs/signoff/prf_ports_021.txt``). ``make signoff`` writes this report with the views.
 
 .. figure:: images/rast_slice.png
 

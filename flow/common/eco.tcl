@@ -19,7 +19,9 @@ report_worst_slack -min
 remove_fillers
 global_route
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The hold repair may spend setup slack down to the setup margin. At 0 it took the routed slice from +8.8 to
+# +0.6 ps at SS with 313 hold buffers, so the margin keeps the setup that routing left.
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

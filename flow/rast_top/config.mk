@@ -43,7 +43,15 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_sources.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
+
+# spare cells for metal-only changes, fixed before placement: the functions the logic uses most, LVT,
+# on a grid in each region of rows that keeps every point within SPARE_DISTANCE (um) of a group
+export SPARE_GROUP = INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+                     AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 \
+                     AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_DISTANCE = 40
 
 # scan
 # Eight chains on clk and the hclk domain's own. Chains 0 to 31 belong to the slices and are wired in the RTL.
@@ -70,6 +78,7 @@ export IO_PLACER_V = M5 M7
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
+export KEEP_PORT_BUFFERS = rst_n hresetn
 export PLACE_DENSITY = 0.55
 
 # clock tree
@@ -82,6 +91,8 @@ export SLICE_CLOCK_INSERTION ?= 170
 # specification's 120 ps of skew. 10 ps brings them about 30 ps later.
 export SRAM_CLOCK_ADVANCE = 10
 export STRIP_CLOCK_DELAY = 45
+# registers on the west groups wherever they are placed
+export CLOCK_WEST_SINKS = u_front.u_alloc.g_ring*
 export HOLD_SLACK_MARGIN = 5
 
 # routing

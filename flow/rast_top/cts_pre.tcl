@@ -158,6 +158,15 @@ foreach iterm [$clock_net getITerms] {
   }
   lassign [center_of [$inst getBBox]] x y
   set group [region_of $x $y $array_left $trunk_y $column_x]
+  # The allocation ring is one timing loop through the front end, and the placer spreads its registers
+  # from the west region into the strips. They stay on the west groups, so that the tree branches between
+  # them only at the leaves. In run 022 a ring register on a strip group launched 100 ps after the
+  # capturing one on the west group, with on-chip variation on both branches.
+  foreach pattern $::env(CLOCK_WEST_SINKS) {
+    if {![string match west_* $group] && [string match $pattern [$inst getName]]} {
+      set group [expr {$y > $trunk_y ? "west_north" : "west_south"}]
+    }
+  }
   if {[string match ICG* [[$inst getMaster] getName]]} {
     append group _gated
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {

@@ -81,7 +81,9 @@ foreach data_pin [all_registers -edge_triggered -data_pins] {
     continue
   }
   set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
-  if {[get_property $register is_macro] || [llength $clock_pin] != 1} {
+  # The SRAMs' Liberty does not mark them as macros, and a BUFx2 on an SRAM clock pin (42 fF) read 280 ps of
+  # slew and put the macro 190 ps late in run 022. Their clocks are balanced on their own after the tree.
+  if {[[[sta::sta_to_db_inst $register] getMaster] isBlock] || [llength $clock_pin] != 1} {
     continue
   }
   set launch [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == output"] {get_property $pin slack_max}]]

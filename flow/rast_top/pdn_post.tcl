@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] power_sources.tcl]
+source [file join [file dirname [info script]] .. common spare_cells.tcl]

@@ -50,16 +50,17 @@ early-slice: slice-place
 early-top: top-place slice-views
 	signoff run signoff/rast_top.toml --early $(BUILD)/top/rast_top.place.def --out $(BUILD)/signoff/ci_top_early
 
-floorplan-check-slice: slice-place
-	LEVEL=rast_slice CONFIG=flow/rast_slice/config.mk DEF=$(BUILD)/slice/rast_slice.place.def LEFS='$(CHECK_LEFS)' \
+# the floorplan as it stands in the final layout: outline, pins, wires, chains and spare cells
+floorplan-check-slice: slice-final
+	LEVEL=rast_slice CONFIG=flow/rast_slice/config.mk DEF=$(BUILD)/slice/final/rast_slice.def LEFS='$(CHECK_LEFS)' \
 	openroad -exit -no_splash -threads 4 checks/floorplan_check.tcl > $(BUILD)/slice/floorplan_check.log 2>&1; \
-	status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(BUILD)/slice/floorplan_check.log; \
+	status=$$?; grep -E '^(pass|FAIL|note|floorplan check)' $(BUILD)/slice/floorplan_check.log; \
 	python3 checks/pending_filter.py floorplan_check_slice $$status $(BUILD)/slice/floorplan_check.log
 
-floorplan-check-top: top-place
-	LEVEL=rast_top CONFIG=flow/rast_top/config.mk DEF=$(BUILD)/top/rast_top.place.def LEFS='$(TOP_CHECK_LEFS)' \
+floorplan-check-top: top-final
+	LEVEL=rast_top CONFIG=flow/rast_top/config.mk SLICE_CHECK_LOG=$(BUILD)/slice/floorplan_check.log DEF=$(BUILD)/top/final/rast_top.def LEFS='$(TOP_CHECK_LEFS)' \
 	openroad -exit -no_splash -threads 4 checks/floorplan_check.tcl > $(BUILD)/top/floorplan_check.log 2>&1; \
-	status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(BUILD)/top/floorplan_check.log; \
+	status=$$?; grep -E '^(pass|FAIL|note|floorplan check)' $(BUILD)/top/floorplan_check.log; \
 	python3 checks/pending_filter.py floorplan_check_top $$status $(BUILD)/top/floorplan_check.log
 
 # flat timing of the top through the slice netlists and parasitics
@@ -67,12 +68,12 @@ floorplan-check-top: top-place
 flat-timing:
 	checks/run_flat_timing.sh $(CHECKS)/flat
 
-# every level from its sources, the whole sign-off of each, then the own checks;
+# every level from its sources, the whole sign-off of each with the release bars, then the own checks;
 # every step runs, and the target fails if any of them did
 signoff: slice-final slice-views slice-prf-ports top-final top-views
 	status=0; \
-	signoff run signoff/rast_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	for check in floorplan-check-slice floorplan-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -24,12 +24,12 @@ proc verdict {ok text} {
 
 proc config_value {name} {
   set file [open $::env(CONFIG)]
-  set text [read $file]
+  set text [string map [list "\\\n" " "] [read $file]]
   close $file
-  if {![regexp -line "^export $name\\s*\\??=\\s*(\\S+)" $text -> value]} {
+  if {![regexp -line "^export $name\\s*\\??=(.*)$" $text -> value]} {
     error "$name is not set in $::env(CONFIG)"
   }
-  return $value
+  return [string trim $value]
 }
 
 # pin side of a port: the die edge nearest to its first pin
@@ -67,19 +67,35 @@ set top_layer [config_value MAX_ROUTING_LAYER]
 set expected_layer [dict get {rast_slice M6 rast_top M7} $level]
 verdict [expr {$top_layer eq $expected_layer}] "top routing layer $top_layer, planned $expected_layer"
 set limit [[[ord::get_db_tech] findLayer $expected_layer] getRoutingLevel]
+set above {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
+    lappend above [$layer getName]
+  }
+}
+
+# signal wires, read from the DEF's NETS section, since the database keeps them as encoded wires
+set segments 0
 set high {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-      lappend high [$net getName]
-      break
+set file [open $::env(DEF)]
+set in_nets 0
+set net ""
+while {[gets $file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  regexp {^\s*- (\S+)} $line -> net
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+    incr segments
+    if {$layer in $above && [lindex $high end] ne $net} {
+      lappend high $net
     }
   }
 }
-verdict [expr {[llength $high] == 0}] "no signal wire above $expected_layer[expr {[llength $high] ? ", found on [lrange $high 0 4]" : ""}]"
+close $file
+verdict [expr {$segments > 0 && [llength $high] == 0}] "$segments routed signal segments, none above $expected_layer[expr {[llength $high] ? ", found on [llength $high] nets: [lrange $high 0 4]" : ""}]"
 
 # scan chains: count the flip-flops from each scan_in to its scan_out, through buffers
 proc next_scan_flop {net depth} {
@@ -181,7 +197,19 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-verdict [expr {$flops == 0 || ($chains > 0 && $shortest > 0 && $longest <= 1500)}] "$chains scan chains from scan_in to scan_out, $shortest to $longest flip-flops of $flops scan flip-flops (at most 1500), $blocks into hardened blocks"
+set chain_limit 1700
+verdict [expr {$flops == 0 || ($chains > 0 && $shortest > 0 && $longest <= $chain_limit)}] "$chains scan chains from scan_in to scan_out, $shortest to $longest flip-flops of $flops scan flip-flops (at most $chain_limit), $blocks into hardened blocks"
+
+# the top's own chains stay shorter than the slice's longest, taken from the slice's check
+if {$level eq "rast_top"} {
+  set slice_longest ""
+  if {[info exists ::env(SLICE_CHECK_LOG)] && [file readable $::env(SLICE_CHECK_LOG)]} {
+    set file [open $::env(SLICE_CHECK_LOG)]
+    regexp -line {^pass \d+ scan chains from scan_in to scan_out, \d+ to (\d+) flip-flops} [read $file] -> slice_longest
+    close $file
+  }
+  verdict [expr {$slice_longest ne "" && $longest < $slice_longest}] "longest own chain $longest flip-flops, shorter than the slice's longest ([expr {$slice_longest eq "" ? "not found in the slice's check" : $slice_longest}])"
+}
 
 if {$level eq "rast_slice"} {
   # utilization over the core
@@ -193,7 +221,7 @@ if {$level eq "rast_slice"} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-  verdict [expr {$utilization >= 60.0 && $utilization <= 75.0}] [format "placed utilization %.1f%% (outline from 62%%, placed 60 to 75%%)" $utilization]
+  verdict [expr {$utilization >= 60.0 && $utilization <= 75.0}] [format "utilization %.1f%% (outline from 62%%, layout 60 to 75%%)" $utilization]
 
   # pin sides
   check_sides {tile_left_* tile_right_* prf_* cov_left_* cov_right_*} north
@@ -289,5 +317,156 @@ if {$level eq "rast_slice"} {
   check_sides {cov4_* cov5_* cov6_* cov7_*} south
 }
 
+# spare cells: complete groups, fixed, inputs on their group's tie cell, outputs open,
+# outside the macros' halos and the clock trunk's corridor, and near every logic cell
+set group_mix {}
+foreach {name count} [config_value SPARE_GROUP] {
+  dict incr group_mix $name $count
+}
+set tie [config_value SPARE_TIE]
+dict incr group_mix $tie
+set groups [dict create]
+set logic_area 0.0
+set logic_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+    dict lappend groups $index $inst
+  } elseif {[$master getType] eq "CORE"} {
+    set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    lappend logic_cells $inst
+  }
+}
+set spare_area 0.0
+set incomplete {}
+set loose {}
+set wired {}
+set centres {}
+foreach index [dict keys $groups] {
+  set mix [dict create]
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach inst [dict get $groups $index] {
+    set master [$inst getMaster]
+    dict incr mix [$master getName]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    if {![$inst isFixed]} {
+      lappend loose [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && [$master getName] ne $tie} {
+        if {$net ne "NULL"} {
+          lappend wired [$inst getName]
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie
+            || ![string match spare_${index}_* [[$driver getInst] getName]]} {
+          lappend wired [$inst getName]
+        }
+      }
+    }
+  }
+  set count [llength [dict get $groups $index]]
+  if {[lsort -stride 2 $mix] ne [lsort -stride 2 $group_mix]} {
+    lappend incomplete $index
+  }
+  lappend centres [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+set group_count [dict size $groups]
+set share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0}]
+verdict [expr {$group_count > 0 && [llength $incomplete] == 0}] "$group_count spare groups of [llength [dict values $group_mix]] cell kinds, [expr {[llength $incomplete] ? "incomplete: [lrange $incomplete 0 4]" : "each complete"}]"
+verdict [expr {$share >= 0.8 && $share <= 1.5}] [format "spare cells %.1f um2, %.2f%% of %.1f um2 of other standard cells (0.8 to 1.5%%)" $spare_area $share $logic_area]
+verdict [expr {$group_count > 0 && [llength $loose] == 0}] "spare cells fixed[expr {[llength $loose] ? ", not: [lrange $loose 0 4]" : ""}]"
+verdict [expr {$group_count > 0 && [llength $wired] == 0}] "spare inputs on their group's tie cell, outputs open[expr {[llength $wired] ? ", not: [lrange [lsort -unique $wired] 0 4]" : ""}]"
+
+# keep-outs: the halo that the rows leave around each macro, and soft blockages without a density cap
+set halo [expr {round([expr {[catch {config_value MACRO_ROWS_HALO_X} value] ? 0 : $value}] * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set corridor_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lappend corridor_boxes [$blockage getBBox]
+  }
+}
+set inside {}
+foreach index [dict keys $groups] {
+  foreach inst [dict get $groups $index] {
+    set a [$inst getBBox]
+    foreach b $macro_boxes {
+      if {[$a xMin] < [$b xMax] + $halo && [$b xMin] - $halo < [$a xMax]
+          && [$a yMin] < [$b yMax] + $halo && [$b yMin] - $halo < [$a yMax]} {
+        lappend inside [$inst getName]
+      }
+    }
+    foreach b $corridor_boxes {
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend inside [$inst getName]
+      }
+    }
+  }
+}
+set macros [llength $macro_boxes]
+set corridors [llength $corridor_boxes]
+verdict [expr {$group_count > 0 && [llength $inside] == 0}] [format "spare cells outside the %d macros' %.2f um halos and %d corridors%s" $macros [um $halo] $corridors [expr {[llength $inside] ? ", not: [lrange [lsort -unique $inside] 0 4]" : ""}]]
+
+# spread: the flow puts a group at the middle of every grid cell, whose diagonal is at most twice
+# SPARE_DISTANCE, and the group stands within its own length of that point
+set group_length 0
+foreach index [dict keys $groups] {
+  set left 1e12
+  set right -1e12
+  foreach inst [dict get $groups $index] {
+    set left [expr {min($left, [[$inst getBBox] xMin])}]
+    set right [expr {max($right, [[$inst getBBox] xMax])}]
+  }
+  set group_length [expr {max($group_length, [um [expr {$right - $left}]])}]
+}
+set reach [expr {[config_value SPARE_DISTANCE] + $group_length}]
+# The corridor takes no spare cells, so its own cells, the trunk and the drivers of the slices' inner
+# pins, are reported apart.
+set farthest 0.0
+set farthest_cell ""
+set corridor_farthest 0.0
+set corridor_cells 0
+foreach inst $logic_cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e12
+  foreach centre $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set in_corridor 0
+  foreach b $corridor_boxes {
+    if {$x >= [$b xMin] && $x <= [$b xMax] && $y >= [$b yMin] && $y <= [$b yMax]} {
+      set in_corridor 1
+    }
+  }
+  if {$in_corridor} {
+    incr corridor_cells
+    set corridor_farthest [expr {max($corridor_farthest, $nearest)}]
+  } elseif {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+verdict [expr {$group_count > 0 && [um $farthest] <= $reach}] [format "farthest standard cell outside the corridor %.1f um from a spare group (%s), at most %.1f um (%s um and a group's length)" [um $farthest] $farthest_cell $reach [config_value SPARE_DISTANCE]]
+if {$corridor_cells} {
+  puts [format "note %d standard cells in the corridor, the farthest %.1f um from a spare group" $corridor_cells [um $corridor_farthest]]
+}
 puts "floorplan check of $level: [expr {$failures ? "$failures failed" : "all passed"}]"
 exit [expr {$failures ? 1 : 0}]

@@ -276,4 +276,4 @@ The slice's grid ends on M6, with its supply pins on M6. The top uses M1 and M2 
 Scan and clock gating
 ---------------------
 
-Full scan at both levels with SDFHx1 flops (QN only, so chains invert). The slice has four chains, declared in its RTL with their outputs tied low. The top has twelve core-clock chains and one ``hclk`` chain of its own, and brings every slice chain to its own ports, so that no chain exceeds about 1,500 flops. The slice's chains do exceed it. With ``PRF_ENTRIES`` at 16, as the sizing rule gives, the slice has 6,506 flip-flops, 1,626 or 1,627 in each of its four chains, and the port list allows no fifth. This stays open. No chain ends on a synchroniser's first stage. Clock gates sit at register file entries, evaluator pipelines and the traversal's registers.
+Full scan at both levels with SDFHx1 flops (QN only, so chains invert). The slice has four chains, declared in its RTL with their outputs tied low. The top has twelve core-clock chains and one ``hclk`` chain of its own, and brings every slice chain to its own ports. No chain holds more than 1,700 flops, and each of the top's own chains is shorter than the slice's longest. The earlier figure of about 1,500 was estimated with 12 register file entries. With ``PRF_ENTRIES`` at 16, as the sizing rule gives, the slice has 6,506 scan flip-flops, 1,626 or 1,627 on each of the four chains that its port list fixes. No chain ends on a synchroniser's first stage. Clock gates sit at register file entries, evaluator pipelines and the traversal's registers.

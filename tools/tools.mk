@@ -27,6 +27,12 @@ TOP_SETTINGS_TCL = $(abspath $(TOOLS_DIR)layout_settings.tcl)
 TOP_LAYOUT_ARGS = LAYOUT_SETTINGS_TCL=$(TOP_SETTINGS_TCL) \
 	$(foreach stage,FLOORPLAN GLOBAL_PLACE RESIZE REPAIR_TIMING_POST_PLACE GLOBAL_ROUTE DETAIL_ROUTE,PRE_$(stage)_TCL=$(TOP_SETTINGS_TCL))
 
+# slice only: the router's repair keeps the logic as synthesized, sourced before each stage that repairs and by
+# the clock tree and ECO hooks
+SLICE_SETTINGS_TCL = $(abspath $(TOOLS_DIR)slice_settings.tcl)
+SLICE_LAYOUT_ARGS = LAYOUT_SETTINGS_TCL=$(SLICE_SETTINGS_TCL) \
+	$(foreach stage,GLOBAL_PLACE RESIZE REPAIR_TIMING_POST_PLACE GLOBAL_ROUTE DETAIL_ROUTE,PRE_$(stage)_TCL=$(SLICE_SETTINGS_TCL))
+
 # slice clock tree
 # The tree builder spends skew on data paths unless bounded, and 30 ps keeps the port registers near the mean arrival.
 # Every gated register sits behind the RTL's RVT ICGx1 and two buffer levels, and the free ones are balanced to them,

@@ -26,7 +26,7 @@ SLICE_SYNTH = $(BUILD)/slice/synth
 SLICE = $(BUILD)/slice
 SLICE_ORFS_DIR = $(SLICE)/orfs
 SLICE_RESULTS = $(SLICE_ORFS_DIR)/results/asap7/rast_slice/base
-SLICE_FLOW_FILES = $(wildcard flow/rast_slice/*) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl cts_repair.tcl spare_cells.tcl)
+SLICE_FLOW_FILES = $(wildcard flow/rast_slice/*) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl cts_repair.tcl spare_cells.tcl) $(SLICE_SETTINGS_TCL)
 
 # cells the layout never uses: the kit's slow and weak cells, RVT, flip-flops without a scan twin, latches and clock gates
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFHQN* DFFL* DFFASRHQN* DHL* DLL* SDFL* ICG*
@@ -34,7 +34,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFHQN* DFFL* 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/rast_slice/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(SLICE_ORFS_DIR) FLOW_HOME=$(FLOW_HOME) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_FLOW_ARGS)
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_FLOW_ARGS) $(SLICE_LAYOUT_ARGS)
 
 # odb to def
 define save_def
@@ -353,6 +353,21 @@ $(TOP_VIEWS)/rast_top_%.lib: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.vie
 
 $(TOP_VIEWS)/rast_top.lef: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc flow/common/write_views.tcl
 	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_lef CORNERS=slow VIEW_LEF=$(CURDIR)/$@ > $(TOP_VIEWS)/views_lef.log 2>&1 || { tail -30 $(TOP_VIEWS)/views_lef.log; exit 1; }
+
+# hand-off set of both levels, gathered from the build, with a manifest of sizes, digests and the commit
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SLICE = $(SLICE_FINAL)/rast_slice.gds $(SLICE_VIEWS)/rast_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/rast_slice_$(corner).lib) \
+	$(SLICE_FINAL)/rast_slice.v $(SLICE_FINAL)/rast_slice.spef constraints/rast_slice.func.sdc constraints/rast_slice.shift.sdc \
+	$(SLICE_REPORTS)/prf_ports_SS.rpt $(SLICE_REPORTS)/prf_ports_FF.rpt
+HANDOFF_TOP = $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/rast_top_$(corner).lib) \
+	$(TOP_FINAL)/rast_top.v $(TOP_FINAL)/rast_top.spef constraints/rast_top.func.sdc constraints/rast_top.shift.sdc
+.PHONY: handoff
+handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) flow/common/manifest.py
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rast_slice $(HANDOFF)/rast_top
+	cp $(HANDOFF_SLICE) $(HANDOFF)/rast_slice/
+	cp $(HANDOFF_TOP) $(HANDOFF)/rast_top/
+	python3 flow/common/manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST.txt
 
 # top timing of a saved stage at both corners
 top-timing:

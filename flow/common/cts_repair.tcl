@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC_FILE)
 estimate_parasitics -placement
 
+source_env_var_if_exists LAYOUT_SETTINGS_TCL
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

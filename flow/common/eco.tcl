@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source_env_var_if_exists LAYOUT_SETTINGS_TCL
 
 # parasitics of the routed metal
 define_process_corner -ext_model_index 0 X

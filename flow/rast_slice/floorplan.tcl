@@ -1,3 +1,6 @@
+# repair settings of the level, for the floorplan's own repair
+source_env_var_if_exists LAYOUT_SETTINGS_TCL
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -14,24 +14,19 @@ proc flop_on {net pin} {
 }
 
 # through buffers and inverters, as the check walks
-proc next_flop {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set flop [flop_on $net SI]
-    if {$flop ne "NULL"} {
-      return $flop
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        break
+proc next_flop {net {depth 40}} {
+  set flop [flop_on $net SI]
+  if {$flop ne "NULL" || $depth == 0} {
+    return $flop
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set found [next_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$found ne "NULL"} {
+        return $found
       }
     }
-    if {$next eq "NULL"} {
-      return "NULL"
-    }
-    set net $next
   }
   return "NULL"
 }

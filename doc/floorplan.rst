@@ -130,6 +130,8 @@ Pins
 
 West and east edge pins are on M4 and M6, north and south edge pins on M5 and M7.
 
+The placement puts a buffer behind every input port. The reset inputs ``rst_n`` and ``hresetn`` get theirs at the end of the floorplan stage instead (``KEEP_PORT_BUFFERS``, ``flow/rast_top/reset_buffers.tcl``), and the buffer and the port's net are kept from every repair. In run 025 the repair at the clock tree took out the buffer between ``rst_n`` and its synchroniser, which sign-off's ``electrical`` check refuses (``port_buffers``), and in the first start of run 027 the timing-driven placement had already put an inverter pair there before any later hook could keep the buffer.
+
 .. list-table::
    :header-rows: 1
 

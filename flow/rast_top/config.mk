@@ -44,6 +44,9 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
+# reset inputs buffered before placement and kept from repairs
+export KEEP_PORT_BUFFERS = rst_n hresetn
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # spare cells for metal-only changes, fixed before placement: the functions the logic uses most, LVT,
 # on a grid in each region of rows that keeps every point within SPARE_DISTANCE (um) of a group
@@ -78,7 +81,6 @@ export IO_PLACER_V = M5 M7
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
-export KEEP_PORT_BUFFERS = rst_n hresetn
 export PLACE_DENSITY = 0.55
 
 # clock tree
@@ -91,8 +93,8 @@ export SLICE_CLOCK_INSERTION ?= 170
 # specification's 120 ps of skew. 10 ps brings them about 30 ps later.
 export SRAM_CLOCK_ADVANCE = 10
 export STRIP_CLOCK_DELAY = 45
-# registers on the west groups wherever they are placed
-export CLOCK_WEST_SINKS = u_front.u_alloc.g_ring*
+# the allocation loop's registers, all on one west group wherever they are placed
+export CLOCK_LOOP_SINKS = u_front.u_alloc.g_ring* u_front.head_*
 export HOLD_SLACK_MARGIN = 5
 
 # routing

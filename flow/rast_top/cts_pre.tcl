@@ -148,6 +148,33 @@ foreach inst [$block getInsts] {
 # Every sink of clk joins the group of its region (the north or south half of the west region, or the
 # north or south strip of one slice column), and clock gates form a group of their own in each region. Each group is later
 # balanced to the slices' flops on its registers, which for a gate are the registers behind it.
+# The allocation loop, from each slice's free flag through the pop and the FIFO head to every ring's
+# count, runs through the front end, and the placer spreads its registers from the west region into the
+# strips and over both halves. Its registers (CLOCK_LOOP_SINKS) all join one west group, the one of the
+# half that holds most of them, so that the tree branches between them only below that group's root. In
+# run 022 a ring register on a strip group launched 100 ps after the capturing one on a west group, and
+# in run 027 ring registers of the two west halves still read 40 ps of skew and variation.
+proc loop_sink {name} {
+  foreach pattern $::env(CLOCK_LOOP_SINKS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set loop_ys {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[loop_sink [$inst getName]]} {
+    lappend loop_ys [lindex [center_of [$inst getBBox]] 1]
+  }
+}
+if {![llength $loop_ys]} {
+  error "no clock sink matches CLOCK_LOOP_SINKS"
+}
+set loop_group [expr {[tcl::mathop::+ {*}$loop_ys] / [llength $loop_ys] > $trunk_y ? "west_north" : "west_south"}]
+puts "clock: [llength $loop_ys] allocation loop registers on $loop_group"
+
 set sinks {}
 set ::clock_groups {}
 set ::clock_gates {}
@@ -158,14 +185,8 @@ foreach iterm [$clock_net getITerms] {
   }
   lassign [center_of [$inst getBBox]] x y
   set group [region_of $x $y $array_left $trunk_y $column_x]
-  # The allocation ring is one timing loop through the front end, and the placer spreads its registers
-  # from the west region into the strips. They stay on the west groups, so that the tree branches between
-  # them only at the leaves. In run 022 a ring register on a strip group launched 100 ps after the
-  # capturing one on the west group, with on-chip variation on both branches.
-  foreach pattern $::env(CLOCK_WEST_SINKS) {
-    if {![string match west_* $group] && [string match $pattern [$inst getName]]} {
-      set group [expr {$y > $trunk_y ? "west_north" : "west_south"}]
-    }
+  if {[loop_sink [$inst getName]]} {
+    set group $loop_group
   }
   if {[string match ICG* [[$inst getMaster] getName]]} {
     append group _gated

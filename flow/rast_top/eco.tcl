@@ -104,6 +104,67 @@ foreach data_pin [all_registers -edge_triggered -data_pins] {
   lappend skewed [get_full_name $register]
 }
 puts "useful skew: [llength $skewed] registers"
+
+# useful skew at the clock gates
+# In run 027 the enables of four front end gates missed by 12 to 22 ps after repair. A gate's clock pin
+# comes about 200 ps before its registers, the depth of the tree behind it, so an enable from a port or a
+# far register has that much less time. A gate whose enable stays under ECO_SKEW_BELOW takes the same buffer
+# in front of its clock pin, which delays the gate and every register behind it, where the paths that those
+# registers launch keep ECO_SKEW_KEEP of setup slack and the paths that they capture, with the enable,
+# keep ECO_SKEW_HOLD of hold slack.
+proc gated_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master] && $depth > 0} {
+      set found [concat $found [gated_registers [[$inst findITerm Y] getNet] [expr {$depth - 1}]]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+set skewed_gates 0
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+  set enable [get_pins -quiet "[$gate getName]/ENA"]
+  if {![llength $enable]} {
+    error "useful skew: the timer has no pin [$gate getName]/ENA"
+  }
+  set slack [get_property $enable slack_max]
+  if {$slack eq "" || $slack >= $::env(ECO_SKEW_BELOW)} continue
+  set registers [gated_registers [[$gate findITerm GCLK] getNet] 12]
+  if {![llength $registers]} continue
+  set launch 1e9
+  set capture_hold [get_property $enable slack_min]
+  foreach name $registers {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set value [get_property $pin slack_max]
+      if {$value ne ""} { set launch [expr {min($launch, $value)}] }
+    }
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input && is_register_clock == 0"] {
+      set value [get_property $pin slack_min]
+      if {$value ne ""} { set capture_hold [expr {min($capture_hold, $value)}] }
+    }
+  }
+  puts [format "useful skew: gate %s enable %.1f, %d registers, launch %.1f, hold %.1f" [$gate getName] $slack \
+    [llength $registers] $launch $capture_hold]
+  if {$launch < $::env(ECO_SKEW_KEEP) || $capture_hold < $::env(ECO_SKEW_HOLD)} {
+    puts "useful skew: gate [$gate getName] left as it is"
+    continue
+  }
+  set clock_pin [get_pins "[$gate getName]/CLK"]
+  set location [$gate getLocation]
+  set buffer [insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $clock_pin -buffer_name skew_buf -net_name skew_clk \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]]
+  [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+  set_dont_touch $buffer
+  lappend skewed [get_full_name [get_cells [$gate getName]]]
+  incr skewed_gates
+}
+puts "useful skew: $skewed_gates clock gates"
 if {[llength $skewed]} {
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
   foreach name $skewed {

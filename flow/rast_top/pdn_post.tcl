@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] power_sources.tcl]
+source [file join [file dirname [info script]] reset_buffers.tcl]
 source [file join [file dirname [info script]] .. common spare_cells.tcl]

@@ -70,7 +70,7 @@ flat-timing:
 
 # every level from its sources, the whole sign-off of each with the release bars, then the own checks;
 # every step runs, and the target fails if any of them did
-signoff: slice-final slice-views slice-prf-ports top-final top-views
+signoff: slice-final slice-views slice-prf-ports top-final top-views handoff
 	status=0; \
 	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \

@@ -255,7 +255,7 @@ Clock
 
 The top's own sinks are grouped by region: the north and the south half of the west region, and the north and south strip of each slice column. The strip roots stand beyond each slice's outer edge and are fed over the slice on M7, and the roots of the west halves stand in the front end column at the middle of each half. A clock gate whose registers lie in more than one region is copied once for each further region, on the same enable and scan enable, so that no gate's tree spans two regions. Gates are then moved to the middle of their registers, and the gates of a region form a group of their own, fed one stage higher on the trunk, because a gate and the tree behind it add about one trunk stage. The tree builder then builds a tree of SLVT buffers under each group root, under each gate and for ``hclk``, and leaves the trunk as it is.
 
-The registers of the allocation ring (``CLOCK_WEST_SINKS``, ``u_front.u_alloc.g_ring*``) stay on the west groups wherever the placer puts them. The ring is one timing loop through the front end, from each slice's free flag through the broadcast's pop to every ring's count, and the placer spreads its registers from the front end column into the strips beside it. In run 022 a ring register on a strip group launched 100 ps after the capturing one on a west group, with on-chip variation on both branches, and the path missed by 123 ps at global route. With the whole ring on the west groups the tree branches between its registers only below the west roots.
+The 426 registers of the allocation loop (``CLOCK_LOOP_SINKS``: the rings ``u_front.u_alloc.g_ring*`` and the FIFO head ``u_front.head_*``) all join one west group, that of the half that holds most of them, wherever they are placed. The loop runs from each slice's free flag through the broadcast's pop and the FIFO head to every ring's count. In run 022 a ring register on a strip group launched 100 ps after the capturing one on a west group, with on-chip variation on both branches, and the path missed by 123 ps at global route. In run 027 ring registers of the two west halves still read 40 ps of skew and variation. On one group the tree branches between the loop's registers only below that group's root.
 
 The SRAM clock pins are off the net while the tree is built, since the tree builder would clock them on a separate macro tree well ahead of the flip-flops that launch their inputs. After the tree each is hung on its region's SRAM branch, which also leaves the trunk one stage higher, through a buffer at its clock pin.
 
@@ -331,5 +331,7 @@ Placement
 .. figure:: images/rast_top_place.png
 
    The placed top of run 020, with the density of its cells, north at the top.
+
+The allocation loop runs from each slice's free flag through the broadcast's pop and the FIFO head to every ring's count. Each ring takes its slice's releases through one register stage in the top (``release_valid``, ``release_index``), and placed freely that stage stood beside its slice, up to 210 um east of the front end column, with the ring logic beside it. The loop then missed by 215 to 372 ps at placement in runs 022 to 032, most of it in wires. The stage's 80 registers are therefore fixed at the floorplan at the west end of the bands beside the slice rows, north for the north row (``flow/rast_top/release_stage.tcl``). The rings follow them to the front end, and the long wire is on the stage's input from the queue reader, which has a whole cycle. In run 033 the placement's worst slack went from -371.9 to -98.3 ps, and the loop left the list of misses.
 
 The front end stands in its column on both sides of the channel, and the queue logic in thin bands beside each queue macro. The density limit on the strips keeps the front end out of them (see Queue strips). The highest density is at the west end of the channel, where the front end meets the edge column, and global route finds its congestion there, in the gap between the two pairs of depth macros that all the west pins' wires pass.

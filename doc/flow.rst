@@ -151,7 +151,7 @@ Global routing uses the platform's layer adjustments on M2 to M6 and repairs set
 
 Misses that remain after detailed routing are repaired by an ECO stage on the routed database. It extracts the parasitics, takes the fillers out, repairs setup and hold at both corners with the flow's hold margin of 5 ps and a setup margin of 10 ps (``ECO_SETUP_MARGIN``), legalizes the new cells, routes again only the nets that the repair touched and fills the rows again. In run 004 it cleared a hold miss of 1.7 ps at FF from ``scan_in[0]`` into the first flip-flop of its chain. It added 314 hold buffers, since it also brings every other end up to the 5 ps margin, and the router again ended with no violations. The hold repair may spend setup slack down to the setup margin. At a margin of 0 it took the routed slice of run 022, which carries the spare cells, from +8.8 to +0.6 ps at SS with 313 hold buffers, so the margin now keeps the setup that routing left.
 
-The top's ECO stage (``flow/rast_top/eco.tcl``) works the same way, with three additions. Setup is repaired to a margin of 25 ps (``ECO_SETUP_MARGIN``), and paths into the SRAMs, whose timing views are typical only, get 30 ps more (``ECO_MACRO_MARGIN``), because sign-off read the routed top 15 to 19 ps worse than the flow's extraction at such ends. Every SLVT cell outside the clock tree whose outputs keep 105 ps of setup slack takes its LVT twin (``ECO_RECOVER_SLACK``), which keeps the top's SLVT share near 20%. A register still under 5 ps of setup slack after the last repair takes one LVT buffer in front of its clock pin (``ECO_SKEW_*``), where the paths that it launches keep 30 ps of setup slack and the paths that it captures 15 ps of hold. In run 020 two registers took one, and the final setup went from -3.0 to +6.9 ps at SS. The SRAMs are left out of this step. Their Liberty does not mark them as macros, and in run 022 a BUFx2 in front of an SRAM clock pin (42 fF) read 280 ps of slew and clocked the macro 190 ps late, so the step now skips every instance whose master is a block.
+The top's ECO stage (``flow/rast_top/eco.tcl``) works the same way, with three additions. Setup is repaired to a margin of 25 ps (``ECO_SETUP_MARGIN``), and paths into the SRAMs, whose timing views are typical only, get 30 ps more (``ECO_MACRO_MARGIN``), because sign-off read the routed top 15 to 19 ps worse than the flow's extraction at such ends. Every SLVT cell outside the clock tree whose outputs keep 105 ps of setup slack takes its LVT twin (``ECO_RECOVER_SLACK``), which keeps the top's SLVT share near 20%. A register still under 5 ps of setup slack after the last repair takes one LVT buffer in front of its clock pin (``ECO_SKEW_*``), where the paths that it launches keep 30 ps of setup slack and the paths that it captures 15 ps of hold. In run 020 two registers took one, and the final setup went from -3.0 to +6.9 ps at SS. The SRAMs are left out of this step. Their Liberty does not mark them as macros, and in run 022 a BUFx2 in front of an SRAM clock pin (42 fF) read 280 ps of slew and clocked the macro 190 ps late, so the step now skips every instance whose master is a block. A clock gate whose enable is still under 5 ps of setup slack takes the same buffer in front of its clock pin, which delays the gate and every register behind it, where the paths that those registers launch keep 30 ps of setup slack and the paths that they capture, with the enable, 15 ps of hold. A gate's clock pin comes about 200 ps before its registers, the depth of the tree behind it, so an enable from a port or a far register has that much less time, and in run 027 four front end gates missed by 12 to 22 ps after repair.
 
 Final database and views
 ------------------------

@@ -93,8 +93,10 @@ export SLICE_CLOCK_INSERTION ?= 170
 # specification's 120 ps of skew. 10 ps brings them about 30 ps later.
 export SRAM_CLOCK_ADVANCE = 10
 export STRIP_CLOCK_DELAY = 45
-# the allocation loop's registers, all on one west group wherever they are placed
+# the allocation loop's registers, all on one west clock group
 export CLOCK_LOOP_SINKS = u_front.u_alloc.g_ring* u_front.head_*
+# the rings' release stage, fixed beside the front end column: bits of a register file index
+export RELEASE_INDEX_BITS = 4
 export HOLD_SLACK_MARGIN = 5
 
 # routing

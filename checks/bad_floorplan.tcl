@@ -21,7 +21,7 @@ proc next_flop {net {depth 40}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       set found [next_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
       if {$found ne "NULL"} {
         return $found

@@ -110,7 +110,7 @@ proc next_scan_flop {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
       if {$found ne "NULL"} {
         return $found
@@ -132,7 +132,7 @@ proc reaches_port {net port depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       if {[reaches_port [[$inst findITerm Y] getNet] $port [expr {$depth - 1}]]} {
         return 1
       }
@@ -147,7 +147,7 @@ proc reaches_block {net depth} {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
       return 1
     }
-    if {$depth > 0 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {$depth > 0 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       if {[reaches_block [[$inst findITerm Y] getNet] [expr {$depth - 1}]]} {
         return 1
       }

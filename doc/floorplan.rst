@@ -330,7 +330,7 @@ Placement
 
 .. figure:: images/rast_top_place.png
 
-   The placed top of run 020, with the density of its cells, north at the top.
+   The placed top of run 033, with the density of its cells, north at the top.
 
 The allocation loop runs from each slice's free flag through the broadcast's pop and the FIFO head to every ring's count. Each ring takes its slice's releases through one register stage in the top (``release_valid``, ``release_index``), and placed freely that stage stood beside its slice, up to 210 um east of the front end column, with the ring logic beside it. The loop then missed by 215 to 372 ps at placement in runs 022 to 032, most of it in wires. The stage's 80 registers are therefore fixed at the floorplan at the west end of the bands beside the slice rows, north for the north row (``flow/rast_top/release_stage.tcl``). The rings follow them to the front end, and the long wire is on the stage's input from the queue reader, which has a whole cycle. In run 033 the placement's worst slack went from -371.9 to -98.3 ps, and the loop left the list of misses.
 

@@ -166,11 +166,11 @@ The top's own hand-off views (``top-views``) are written the same way from its f
 
 .. figure:: images/rast_slice.png
 
-   The routed slice of run 004, outer edge at the top, without the supply grid.
+   The routed slice of run 029, outer edge at the top, without the supply grid.
 
 .. figure:: images/rast_slice_place.png
 
-   The placed slice of run 004.
+   The placed slice of run 029.
 
 Slice port budgets
 ------------------

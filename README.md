@@ -4,7 +4,7 @@ Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASA
 
 ![routed top](doc/images/rast_top.png)
 
-The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (run 020). The routed slice is in `doc/images/rast_slice.png`.
+The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (run 033). The routed slice is in `doc/images/rast_slice.png`.
 
 ## Status
 

@@ -103,7 +103,9 @@ if {$::env(FAULT) eq "join_chains"} {
     }
   }
   if {$target ne ""} {
+    $moved setPlacementStatus PLACED
     $moved setLocation {*}$target
+    $moved setPlacementStatus FIRM
   }
   puts "removed $removed spare cells west of the middle and $last_name, unfixed [[lindex $kept 0] getName], wired $wired_name, moved [$moved getName] to [expr {$target eq "" ? "nowhere (no corridor or macro)" : $target}]"
 } else {

@@ -422,15 +422,13 @@ verdict [expr {$group_count > 0 && [llength $inside] == 0}] [format "spare cells
 
 # spread: the flow puts a group at the middle of every grid cell, whose diagonal is at most twice
 # SPARE_DISTANCE, and the group stands within its own length of that point
-set group_length 0
-foreach index [dict keys $groups] {
-  set left 1e12
-  set right -1e12
-  foreach inst [dict get $groups $index] {
-    set left [expr {min($left, [[$inst getBBox] xMin])}]
-    set right [expr {max($right, [[$inst getBBox] xMax])}]
+set group_length 0.0
+dict for {name count} $group_mix {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "spare cell $name is in no library read"
   }
-  set group_length [expr {max($group_length, [um [expr {$right - $left}]])}]
+  set group_length [expr {$group_length + $count * [um [$master getWidth]]}]
 }
 set reach [expr {[config_value SPARE_DISTANCE] + $group_length}]
 # The corridor takes no spare cells, so its own cells, the trunk and the drivers of the slices' inner

@@ -186,3 +186,51 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 28,865 and 86,849
      -
      - ``021_release_rehearsal.rst``
+   * - 022 to 028
+     - both
+     - working trees from a3e343c to ae45e0e
+     - final, GDS; whole sign-off of slice 024 and top 025
+     - slice +0.6 to +10.9, top -82.4 to +17.0
+     - top to -2,087
+     - slice +4.3 to +7.9, top +3.6 to +7.8
+     - 235 to 289 edges, free tracks
+     - 0
+     -
+     -
+     - ``022_spare_cells.rst``
+   * - 029
+     - slice
+     - 090fb23
+     - final, views; whole sign-off with ``--record``, SIGNOFF PASS
+     - +4.9 (sign-off +12.0)
+     - 0
+     - +7.3 (sign-off +7.2)
+     - 0
+     - 0
+     - 29,916
+     - 7,246.8 die, 4,776.1 cells
+     - ``022_spare_cells.rst``
+   * - 030 to 032
+     - top
+     - ae45e0e and working trees
+     - final, GDS
+     - -146.4 to -115.4
+     - to -1,849
+     - -11.9 to +7.5
+     - up to 1,170 edges (run 031)
+     -
+     -
+     -
+     - ``022_spare_cells.rst``
+   * - 033
+     - top
+     - 2a5eab6
+     - final, GDS, views
+     - +22.6
+     - 0
+     - +7.6
+     - 246 edges, free tracks
+     - 0
+     - 86,373
+     -
+     - ``022_spare_cells.rst``

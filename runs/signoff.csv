@@ -6,18 +6,18 @@ rast_slice,bench_pixel_tests_per_cycle_disparity_27,239.2
 rast_slice,bench_pixel_tests_per_cycle_disparity_55,205
 rast_slice,bench_pixel_tests_per_cycle_one_tile,255.7
 rast_slice,bench_pixel_tests_per_cycle_vertical_bar,256.1
-rast_slice,cell_area_um2,4690.04
+rast_slice,cell_area_um2,4776.07
 rast_slice,core_area_um2,6880.07
 rast_slice,die_area_um2,7246.78
 rast_slice,excepted_endpoints,0
 rast_slice,exceptions,2
-rast_slice,hold_slack_ns,0.006954
+rast_slice,hold_slack_ns,0.007234
 rast_slice,period_ns,0.689655
-rast_slice,power_mw,6.28029
-rast_slice,setup_slack_ns,0.009523
+rast_slice,power_mw,6.48088
+rast_slice,setup_slack_ns,0.012005
 rast_slice,synth_cells,25229
 rast_slice,timed_endpoints,26300
-rast_slice,wire_length_um,174099
+rast_slice,wire_length_um,174893
 rast_top,bench_pixel_tests_per_cycle,255.9
 rast_top,bench_pixel_tests_per_cycle_disparity_0,256
 rast_top,bench_pixel_tests_per_cycle_disparity_110,160.5
@@ -25,16 +25,16 @@ rast_top,bench_pixel_tests_per_cycle_disparity_27,239.2
 rast_top,bench_pixel_tests_per_cycle_disparity_55,205
 rast_top,bench_pixel_tests_per_cycle_one_tile,255.7
 rast_top,bench_pixel_tests_per_cycle_vertical_bar,256.1
-rast_top,cell_area_um2,12738.9
+rast_top,cell_area_um2,12507
 rast_top,core_area_um2,201696
 rast_top,die_area_um2,205704
 rast_top,excepted_endpoints,292
 rast_top,exceptions,14
-rast_top,hold_slack_ns,0.007187
+rast_top,hold_slack_ns,0.007551
 rast_top,max_delays_ns,5.68966
 rast_top,period_ns,0.689655
-rast_top,power_mw,287.209
-rast_top,setup_slack_ns,0.01059
+rast_top,power_mw,287.447
+rast_top,setup_slack_ns,0.013355
 rast_top,synth_cells,54046
-rast_top,timed_endpoints,74772
-rast_top,wire_length_um,1.68273e+06
+rast_top,timed_endpoints,74758
+rast_top,wire_length_um,1.64205e+06

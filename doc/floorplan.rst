@@ -281,7 +281,7 @@ Every group is then balanced to the slices' flip-flops. The target is the mean a
 
 These are estimates after the tree of run 005, with placement parasitics, and they rest on the SRAMs' typical-only model where an SRAM is involved. The latest registers, 619 ps, stand behind the setup pipeline's gates in the south half of the west region, whose registers cover about 100 x 100 um.
 
-On the routed top of run 020, timed flat with every slice's netlist and parasitics at SS, the clock reaches its 66,318 pins (top flip-flops, slice flip-flops and SRAMs) between 461.2 and 554.7 ps, 508.9 ps on average. The skew of 93.5 ps runs from the earliest SRAM to the latest queue register, within the specification's 120 ps, and the insertion stays within its 650 ps (``runs/flat_timing_checks.rst``).
+On the routed top of run 034, timed flat with every slice's netlist and parasitics at SS, the clock reaches its 66,318 pins (top flip-flops, slice flip-flops and SRAMs) between 465.9 and 562.8 ps, 517.3 ps on average. The skew of 96.9 ps runs from the earliest SRAM to the latest queue register, within the specification's 120 ps, and the insertion stays within its 650 ps (``runs/flat_timing_checks.rst``).
 
 Scan
 ~~~~

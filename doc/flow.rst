@@ -162,7 +162,7 @@ The top needs the slice's abstract LEF and a timing model at SS, TT and FF. Each
 
 The top's own hand-off views (``top-views``) are written the same way from its final database and SPEF: one session a corner, the functional SDC without its driving cell, and in each session the slice's model and the kit's cells of that corner, with the SRAMs' typical view at every corner. The model keeps the port budgets' exceptions except those given with ``-through`` or ``-to``, which the model writer leaves out with a warning, so it may be tighter than the block. The LEF is the die outline with the top's pins, on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges, and the M9 supply straps as its supply pins.
 
-``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack of the register file's ports. For each of the four read ports it takes the paths into the port's operand register, that is through its read multiplexer. For the write port it takes the ``prf_*`` inputs into the write register, that register into the entries' data and into their clock gates, and each entry into every read port's operand register, the path on which data written in one cycle is read in the next. In runs 004 and 021 the least setup slack at SS is 89.0 ps, on the right pipe's second evaluator. In run 021 the least hold slack at FF is 35.3 ps. Every worst setup path starts at the port's index register (``runs/signoff/prf_ports_021.txt``). ``make signoff`` writes this report with the views.
+``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack of the register file's ports. For each of the four read ports it takes the paths into the port's operand register, that is through its read multiplexer. For the write port it takes the ``prf_*`` inputs into the write register, that register into the entries' data and into their clock gates, and each entry into every read port's operand register, the path on which data written in one cycle is read in the next. In run 034 the least setup slack at SS is 59.1 ps and the least hold slack at FF 16.9 ps, both from the ``prf_*`` inputs into the write register. Of the read ports the least setup slack at SS is 83.8 ps (the left pipe's second evaluator, from its index register) and the least hold slack at FF 26.4 ps. A written entry reaches every read port's operand register with at least 343.4 ps of setup slack at SS (``runs/signoff/prf_ports_034.txt``). ``make signoff`` writes this report with the views.
 
 .. figure:: images/rast_slice.png
 

@@ -29,7 +29,7 @@ Drivers and loads
    * - Budget, ``ahb_*`` and ``hresetn``
      - 560 ps after ``hclk``, each way
 
-Every budget counts from the mean clock arrival at the block's own registers, not from the ``clk`` pin. In run 020 that mean is 508.9 ps after the pin at SS, over every flop and SRAM of the block with the slices' flops (flat timing check). The outside logic therefore meets its share when its own registers are clocked with about the same latency, as the clusters are once they are balanced with the block.
+Every budget counts from the mean clock arrival at the block's own registers, not from the ``clk`` pin. In run 034 that mean is 517.3 ps after the pin at SS (508.9 ps in run 020), over every flop and SRAM of the block with the slices' flops (flat timing check). The outside logic therefore meets its share when its own registers are clocked with about the same latency, as the clusters are once they are balanced with the block.
 
 Clocks
 ------

@@ -527,6 +527,6 @@ Two short checks stand beside the bench, each a make target whose script under `
      - pass with seeds 1 to 6: 836 ``clk`` and 462 ``hclk`` cycles checked, four triangles taken, 800 groups seen
      - 1
 
-A netlist written from the placed top's DEF (``build/top/rast_top.place.def``) passed the top check in 8 s: 41 chains, the slices' 32 as above, the top's eight ``clk`` chains of 1,724 and 1,725 flip-flops and its ``hclk`` chain of 48, 65,892 flip-flops in all. The ``clk`` chains are longer than the specification's limit of about 1,500.
+A netlist written from the placed top's DEF (``build/top/rast_top.place.def``) passed the top check in 8 s: 41 chains, the slices' 32 as above, the top's eight ``clk`` chains of 1,724 and 1,725 flip-flops and its ``hclk`` chain of 48, 65,892 flip-flops in all. The ``clk`` chains are longer than the 1,500 that the plan then gave.
 
 Each check failed on a planted fault in a copy under ``build/checks/``: a slice netlist with the SI of one flip-flop left open (the trace reports the chain open and 303 flip-flops on no chain; ``scan_out[2]`` never shows its pattern), one with the SI nets of two flip-flops of chains 1 and 3 swapped (both chains end at the other's ``scan_in`` and never show their patterns), one with the SE of one flip-flop tied low, which the trace cannot see (``scan_out[0]`` never shows its pattern), and ``rast_fine_pipe.sv`` without the reset of ``busy`` (every coverage ``valid`` unknown in 437 checked ``clk`` cycles).

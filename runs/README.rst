@@ -234,3 +234,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 86,373
      -
      - ``022_spare_cells.rst``
+   * - 034
+     - both
+     - ebe4b0e
+     - ``make signoff`` from a clean clone beside the limits; SIGNOFF PASS at both levels with ``--release``
+     - slice +4.9, top +22.6 (sign-off +12.0 and +13.4)
+     - 0
+     - slice +7.3, top +7.6 (sign-off +7.2 and +7.6)
+     - slice 0, top 246 edges, free tracks
+     - 0
+     - 29,916 and 86,373
+     - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 12,507 cells
+     - ``034_release.rst``

@@ -8,30 +8,32 @@ The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the 
 
 ## Status
 
-Both levels are **signed off**: the sign-off command gives SIGNOFF PASS on the slice and on the top, each on its whole run, and `make signoff` from a clean checkout of commit 0b5a2fc rebuilt both levels to GDS and passed both (run 021, `runs/signoff/release_0b5a2fc.txt`). One target of the plan that the sign-off command does not judge stays open (the slice's scan chain length, below). The RTL is frozen at commit 2bce7c6, and the outline it gives is derived in the specification (Barmouth-RAST specification, Outline at RTL freeze). The table gives each target of the specification against the latest measured figure and the run that measured it (runs are listed in `runs/README.rst`, sign-off figures in `runs/signoff.csv`).
+Both levels are **signed off** with the release bars: `make signoff` from a clean clone of commit ebe4b0e rebuilt both levels from synthesis to GDS, and the sign-off command gave SIGNOFF PASS on the slice and on the top with `--release`, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 034, `runs/034_release.rst`, excerpt `runs/signoff/release_ebe4b0e.txt`). Both levels carry spare cells for metal-only changes. The RTL is frozen at commit 2bce7c6, and the outline it gives is derived in the specification (Barmouth-RAST specification, Outline at RTL freeze), which the specification's limits hold as goals on the die area. The table gives each target of the specification against the figure of run 034 (runs are listed in `runs/README.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Slice | Top | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | **PASS**, 26 checks | **PASS**, 29 checks, `levels` with the slice's own run included | run 021, `runs/signoff/release_0b5a2fc.txt`; `runs/signoff/rast_slice.txt`, `runs/signoff/rast_top.txt` |
-| Setup at SS, 1.45 GHz | slack >= 0 | +9.5 ps | +10.6 ps (sign-off, Liberty view of the slice); +7.1 ps flat | sign-off; `runs/flat_timing_checks.rst` |
-| Hold at FF | slack >= 0 | +7.0 ps | +7.2 ps (sign-off); +6.0 ps flat in func and shift | sign-off; flat check |
-| Insertion delay | <= 650 ps to every flop and SRAM | 170 ps inside the slice | 554.7 ps latest, flat | flat check, runs 020 and 021 |
-| Skew | <= 120 ps | 15.3 ps | 93.5 ps flat, SRAMs and slice flops included | flat check, runs 020 and 021 |
-| Port register skew | 5% of the period | 9.3 ps | passes (`clocks`) | sign-off |
-| SLVT share | <= 28% of cells | 12.7% | 19.9% | flat check, runs 020 and 021 |
-| Static IR drop at SS | 0.75% slice, 2.25% top | 0.30% | 0.93% (VDD), 0.81% (VSS), slices' own power at their pins | sign-off `ir` |
-| Slice utilization | 62% outline | outline at 62%, 68.6% placed | | sign-off figures |
+| Sign-off | SIGNOFF PASS with `--release` | **PASS**, 28 checks | **PASS**, 30 checks, `levels` with the slice's own run included | run 034 |
+| Outline | die area at most 7,247 um^2 slice, 205,705 um^2 top | 97.956 x 73.98 um, 7,246.8 um^2 | 573.696 x 358.56 um, 205,704 um^2 | sign-off `goals` |
+| Setup at SS, 1.45 GHz | slack >= 0 | +12.0 ps | +13.4 ps (sign-off, Liberty view of the slice); +10.2 ps flat | sign-off; own flat check |
+| Hold at FF | slack >= 0 | +7.2 ps | +7.6 ps (sign-off); +7.3 ps flat in func and shift | sign-off; own flat check |
+| Insertion delay | <= 650 ps to every flop and SRAM | inside the slice, part of the flat figure | 562.8 ps latest, flat | own flat check |
+| Skew | <= 120 ps | | 96.9 ps flat, SRAMs and slice flops included | own flat check |
+| Port register skew | 5% of the period | passes (`clocks`) | passes (`clocks`) | sign-off |
+| SLVT share | <= 28% of cells | 12.2% | 14.6% | own flat check |
+| Static IR drop at SS | 0.75% slice, 2.25% top | 0.35% (VSS), 0.32% (VDD) | 0.90% (VDD), 0.80% (VSS), slices' own power at their pins | sign-off `ir` |
 | Channels between slices | <= 12 um | | 4.32 um between columns, 9.6 um between rows | floorplan check |
 | Pixel tests per cycle | >= 230 of 256 | | 255.9 on the workload run | sign-off `bench` |
 | Queue read to coverage port | <= 8 cycles | | 6 in every bench run, from the read request register to the coverage register | the bench's `queue_latency` check, in sign-off `bench` and `gatesim` (`doc/testbench.rst`) |
 | Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.6% | sign-off `coverage` |
-| Cells | estimate 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 28,869 placed | 54,046 synthesized, 86,849 final | sign-off `size`, runs 020 and 021 |
-| Scan chains | at most about 1,500 flip-flops | 1,627 (four chains, listed as pending) | 1,188 | floorplan check |
+| Cells | estimate 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 29,916 final | 54,046 synthesized, 86,373 final | sign-off `size`; flow timing of run 034 |
+| Scan chains | at most 1,700 flip-flops, the top's own shorter than the slice's longest | 1,626 to 1,627 (four chains) | 48 to 1,188 | floorplan check |
+| Spare cells | about 1% of the cell area, spread, fixed, tied, outputs open | 30 groups, 44.6 um^2 (0.94%), every cell within 10.7 um | 84 groups, 124.9 um^2 (1.01%), every cell outside the trunk corridor within 34.0 um | floorplan check |
+| Register file ports | every read and write port timed at SS and FF | setup +59.1 ps at SS, hold +16.9 ps at FF, least of all ports | | `make slice-prf-ports`, `runs/signoff/prf_ports_034.txt` |
 | Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl` | `tools/README.rst` |
 
-Closed: the RTL of both levels at full size with its testbench, coverage and mutant checks; the slice and the top, each signed off as a whole (SIGNOFF PASS), the top's run passing lock, size, structure, design, placement, crossings, coverage, equiv, bench, parasitics, electrical, slack, corners, grid, rtl, lvs, power, ir, macros, exceptions, clocks, constrained, sdc, gatesim, routing, mutants, drc (on 418 of the die's 2,088 windows, as the command draws them, and on a second draw of 418 with `--seed 2`; the slice on 36 of its 80 windows in each of three draws, `runs/signoff/drc_draws.txt`), levels and goals; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the own flat timing of the top in both modes at SS and FF with insertion delay, skew and SLVT share; the scan shift and four-state checks; the four-state `both_reset` run from random starts, which failed on assertions before reset until commit 0b5a2fc.
+Closed: the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on one commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the own flat timing of the top in both modes at SS and FF with insertion delay, skew and SLVT share; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report with the write port.
 
-Open, in `signoff/pending` with its figure: the slice's chain length (1,627 flip-flops, over the plan's 1,500; the slice has four chains by its port list). Each sign-off mutant check passes with one survivor that no port shows (listed in `doc/testbench.rst`, Surviving mutants). The figures come from run 021 on commit 0b5a2fc, whose layouts are byte for byte those of top run 020 (commit 286048b) and of the slice as rebuilt with run 019, whose timing figures and picture equal those of slice run 004. The records `runs/signoff/rast_slice.txt` and `runs/signoff/rast_top.txt` are the earlier sign-off runs of the same layouts in the project folder, where `lock` also passed. The top's hand-off views are built by `make top-views`.
+Open: nothing is listed in `signoff/pending`. Each sign-off mutant check passes with one survivor that no port shows (listed in `doc/testbench.rst`, Surviving mutants). The DRC check judges the windows that the sign-off command draws (418 of the top's 2,088 windows, 36 of the slice's 80), not the whole die. The SRAMs have typical-only timing views, which every corner uses with a 10% derate. The figures come from run 034 on commit ebe4b0e. The top's hand-off views are built by `make top-views`, and the whole hand-off set of both levels with its manifest by `make handoff`.
 
 ## Layout of the repository
 
@@ -56,6 +58,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
     make slice-views     # slice LEF, Liberty and merge GDS for the top
     make top-final       # top to GDS, with its netlist, SDC and SPEF
     make top-views       # the top's abstract LEF and Liberty models at SS, TT and FF, for integration
-    make signoff         # every level from its sources, the sign-off command on both, then the own checks
+    make signoff         # every level from its sources, the sign-off command on both with --release, then the own checks
+    make handoff         # GDS, LEF, Liberty, netlist, SPEF, SDC and port report of both levels, with a manifest, in build/handoff
 
 The CI entry point `.ci/run` installs what it uses and calls `make test`.

@@ -362,11 +362,13 @@ HANDOFF_SLICE = $(SLICE_FINAL)/rast_slice.gds $(SLICE_VIEWS)/rast_slice.lef $(fo
 HANDOFF_TOP = $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/rast_top_$(corner).lib) \
 	$(TOP_FINAL)/rast_top.v $(TOP_FINAL)/rast_top.spef constraints/rast_top.func.sdc constraints/rast_top.shift.sdc
 .PHONY: handoff
-handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) flow/common/manifest.py
+handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) flow/common/manifest.py flow/common/pin_table.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rast_slice $(HANDOFF)/rast_top
 	cp $(HANDOFF_SLICE) $(HANDOFF)/rast_slice/
 	cp $(HANDOFF_TOP) $(HANDOFF)/rast_top/
+	python3 flow/common/pin_table.py $(HANDOFF)/rast_slice/rast_slice.lef > $(HANDOFF)/rast_slice/rast_slice.pins.txt
+	python3 flow/common/pin_table.py $(HANDOFF)/rast_top/rast_top.lef > $(HANDOFF)/rast_top/rast_top.pins.txt
 	python3 flow/common/manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST.txt
 
 # top timing of a saved stage at both corners

@@ -354,6 +354,15 @@ $(TOP_VIEWS)/rast_top_%.lib: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.vie
 $(TOP_VIEWS)/rast_top.lef: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc flow/common/write_views.tcl
 	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_lef CORNERS=slow VIEW_LEF=$(CURDIR)/$@ > $(TOP_VIEWS)/views_lef.log 2>&1 || { tail -30 $(TOP_VIEWS)/views_lef.log; exit 1; }
 
+# the top's supply feed points at the assumed bumps, for sign-off's ir check, from the floorplan stage's list
+TOP_POWER_SOURCES = $(TOP_ORFS_DIR)/reports/asap7/rast_top/base/power_sources.toml
+.PHONY: top-sources sources-check-top
+top-sources: $(TOP)/rast_top.floorplan.def flow/common/power_sources_toml.py
+	python3 flow/common/power_sources_toml.py $(TOP_POWER_SOURCES) signoff/rast_top.sources.toml
+
+sources-check-top: top-final
+	python3 flow/common/power_sources_toml.py $(TOP_POWER_SOURCES) signoff/rast_top.sources.toml --check
+
 # hand-off set of both levels, gathered from the build, with a manifest of sizes, digests and the commit
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SLICE = $(SLICE_FINAL)/rast_slice.gds $(SLICE_VIEWS)/rast_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/rast_slice_$(corner).lib) \

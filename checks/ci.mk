@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: test signoff function-slice function-top layout-slice layout-top route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
 
-test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift
+test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift
 
 function-top:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
@@ -74,7 +74,7 @@ signoff: slice-final slice-views slice-prf-ports top-final top-views handoff
 	status=0; \
 	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	for check in floorplan-check-slice floorplan-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing; do \
+	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -1,4 +1,5 @@
-include = "signoff/rast_top.limits.toml"
+# The top is fed at the bumps that the floorplan assumes (signoff/rast_top.sources.toml), not over the whole length of its M9 straps.
+include = ["signoff/rast_top.limits.toml", "signoff/rast_top.sources.toml"]
 design = "designs/rast_top.json"
 patience = 4
 

@@ -201,13 +201,36 @@ figure clock_earliest_pins [join [lmap entry [lrange $latencies 0 2] {lindex $en
 figure clock_latest_pins [join [lmap entry [lreverse [lrange $latencies end-4 end]] {lindex $entry 1}] ,]
 report_clock_latency -digits 1 > $report/clock_latency.rpt
 
+# the same from the hclk port, for the AHB-Lite budgets
+set origin [sta::time_sta_ui [lindex [[get_clocks hclk] waveform] 0]]
+set values {}
+foreach pin [all_registers -clock hclk -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  lappend values [expr {$arrival - $origin}]
+}
+if {![llength $values]} {
+  error "no register on hclk"
+}
+set values [lsort -real $values]
+figure hclk_pins [llength $values]
+figure hclk_latency_min [lindex $values 0]
+figure hclk_latency_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+figure hclk_latency_max [lindex $values end]
+
 # clock pin slew, where the SDC limits it
 figure clock_transition_limit [expr {[llength $clock_transition] ? [tcl::mathfunc::min {*}$clock_transition] : "none"}]
 set slews [lsort -real -index 0 $slews]
 figure clock_slew_max [lindex $slews end 0]
 figure clock_slew_worst_pin [lindex $slews end 1]
 
-# threshold voltage of the standard cells at each level, fill, taps and decaps aside
+# threshold voltage of the standard cells at each level, fill, taps and decaps aside; the netlist is the same at every corner
+if {$corner ne "SS"} {
+  close $figures
+  exit 0
+}
 set totals [dict create top 0 slice 0]
 set slvt [dict create top 0 slice 0]
 foreach cell [get_cells -hierarchical *] {

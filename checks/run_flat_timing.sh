@@ -64,9 +64,9 @@ fi
   echo "SDC            $func_sdc $shift_sdc"
 } > "$out/inputs.txt"
 
-# one sta per mode and corner
+# one sta per mode and corner; TT in func mode gives the clock arrival there
 # Each holds about 4.7 GB on the final layouts, so three run at a time by default.
-runs="func_SS shift_SS func_FF shift_FF"
+runs="func_SS shift_SS func_FF shift_FF func_TT"
 stop() {
   for run in $runs; do
     [ -f "$out/$run/pid" ] && kill "$(cat "$out/$run/pid")" 2>/dev/null
@@ -82,7 +82,7 @@ launch() {
   mkdir -p "$dir"
   rm -f "$dir/figures.txt" "$dir/status" "$dir/usage.txt" "$dir/pid"
   (
-    CORNER=$corner SIGNOFF_MODE=$mode SDC=$sdc REPORT=$dir LIB_DIR=$lib_dir CLOCK_REPORT=$([ "$corner" = SS ] && echo 1 || echo 0) \
+    CORNER=$corner SIGNOFF_MODE=$mode SDC=$sdc REPORT=$dir LIB_DIR=$lib_dir CLOCK_REPORT=$({ [ "$mode" = func ] || [ "$corner" = SS ]; } && echo 1 || echo 0) \
     TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef SLICE_NETLIST=$slice_netlist SLICE_SPEF=$slice_spef \
     timeout -k 60 "$limit" /usr/bin/time -f "%e %M" -o "$dir/usage.txt" \
       sta -no_init -no_splash -threads "$threads" -exit checks/flat_timing.tcl > "$dir/sta.log" 2>&1 &
@@ -194,7 +194,7 @@ for mode in func shift; do
     fi
   done
 done
-for run in func_SS shift_SS func_FF shift_FF; do
+for run in func_SS shift_SS func_FF shift_FF func_TT; do
   mode=${run%_*}
   corner=${run#*_}
   for kind in setup hold; do
@@ -235,6 +235,21 @@ else
   verdict 0 "clock insertion delay at SS: $why"
   verdict 0 "clock skew at SS: $why"
 fi
+
+# clock arrival at the other corners and from hclk, as figures: the limits above hold at SS
+for corner in SS TT FF; do
+  if fetch func_$corner clock_pins_top clock_pins_slice clock_pins_sram clock_latency_min clock_latency_mean clock_latency_max \
+      hclk_pins hclk_latency_min hclk_latency_mean hclk_latency_max; then
+    read -r top slice sram min mean max hpins hmin hmean hmax <<< "${values[*]}"
+    if number "$min" && number "$mean" && number "$max" && number "$hmin" && number "$hmean" && number "$hmax"; then
+      say "figure clock arrival at $corner: clk max $(round "$max"), mean $(round "$mean"), min $(round "$min") ps over $((top + slice + sram)) pins; hclk max $(round "$hmax"), mean $(round "$hmean"), min $(round "$hmin") ps over $hpins pins$note"
+    else
+      verdict 0 "clock arrival at $corner: unparsed '$min' '$mean' '$max' '$hmin' '$hmean' '$hmax'"
+    fi
+  else
+    verdict 0 "clock arrival at $corner: $why"
+  fi
+done
 
 # threshold voltage
 for level in top slice; do

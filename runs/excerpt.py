@@ -3,9 +3,9 @@
 usage: python3 runs/excerpt.py LOG CLONE HEADER > runs/signoff/release_COMMIT.txt
 
 LOG is the run's whole output, ending in a line 'EXIT <status>'; CLONE is the clone's root, whose build/ the run filled.
-The excerpt keeps, in the log's order: every line of both sign-off runs (checks, notes, figures, verdict), the clock
-arrival items of the top's sign-off report (the reference of every port budget, at each corner), the own checks' result
-lines, the first lines of the hand-off manifest and the pin summary of each level. The clone's paths are written as
+The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of both sign-off runs (checks, notes, figures, verdict), the drop of
+each net from both levels' sign-off reports, the clock arrival items of the top's sign-off report (the reference of every
+port budget, at each corner), the own checks' result lines, the first lines of the hand-off manifest and the pin summary of each level. The clone's paths are written as
 build/. Anything that cannot be found stops the script, so an excerpt is never partial.
 """
 import json
@@ -28,7 +28,16 @@ def fail(message):
 
 if not lines or not re.fullmatch(r"EXIT \d+", lines[-1]):
     fail(f"{log_path} does not end in 'EXIT <status>'")
-out = [f"# {header}", "# written by runs/excerpt.py from the run's log, its top sign-off report and its hand-off set", ""]
+out = [f"# {header}", "# written by runs/excerpt.py from the run's log, both levels' sign-off reports and its hand-off set", ""]
+
+# the flow's own timing of each final layout, as the build printed it
+for level in ("slice", "top"):
+    marker = next((i for i, line in enumerate(lines) if line.startswith("grep -E") and f"build/{level}/timing_final.log" in line),
+                  None)
+    if marker is None or len(lines) < marker + 4 or not lines[marker + 3].startswith("cells "):
+        fail(f"no final timing lines of the {level} in the log")
+    out.append(f"# the flow's timing of the final {level}, extracted parasitics")
+    out += lines[marker + 1:marker + 4] + [""]
 
 # both sign-off runs, whole
 starts = [i for i, line in enumerate(lines) if re.match(r"signoff \S+: rast_(slice|top) ", line)]
@@ -40,14 +49,20 @@ for start in starts:
         fail(f"no verdict after line {start + 1}")
     out += [clean(line) for line in lines[start:end + 1]] + [""]
 
-# the top's clock arrival at each corner, from its sign-off report
-report = os.path.join(build, "signoff", "rast_top", "report.json")
-items = json.load(open(report))["checks"]["clocks"]["items"]
-arrivals = [item for item in items if re.fullmatch(r"port_skew/func/(SS|TT|FF)/(clk|hclk)", item["name"])]
-if len(arrivals) != 6:
-    fail(f"{len(arrivals)} port_skew items of mode func in {report}, 6 expected")
-out.append("# the top's sign-off report, check clocks: port registers against the mean clock arrival, mode func")
-out += [f"{item['status']:5} {item['name']}: {item['text']}" for item in arrivals] + [""]
+# items that the log does not print: each level's drop per net, and the top's clock arrival at each corner
+def items(level, check, pattern, count):
+    report = os.path.join(build, "signoff", level, "report.json")
+    found = [item for item in json.load(open(report))["checks"][check]["items"] if re.fullmatch(pattern, item["name"])]
+    if len(found) != count:
+        fail(f"{len(found)} items {pattern} of check {check} in {report}, {count} expected")
+    return [f"{item['status']:5} {item['name']}: {item['text']}" for item in found]
+
+
+for level in ("rast_slice", "rast_top"):
+    out.append(f"# the {level} sign-off report, check ir: the static drop of each net")
+    out += items(level, "ir", r"drop/(VDD|VSS)", 2) + [""]
+out.append("# the rast_top sign-off report, check clocks: port registers against the mean clock arrival, mode func")
+out += items("rast_top", "clocks", r"port_skew/func/(SS|TT|FF)/(clk|hclk)", 6) + [""]
 
 # own checks
 first = next((i for i, line in enumerate(lines) if i > starts[-1] and line.startswith("SIGNOFF ")), None)

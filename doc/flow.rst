@@ -216,7 +216,7 @@ The wire estimates take the platform's M4 and M5 values (about 0.02 kOhm and 0.1
 Top constraints
 ---------------
 
-The top's port budgets on ``prim_``, ``depth_``, ``cov`` and the AHB-Lite ports are the specification's. ``clk`` and ``hclk`` are asynchronous, and every path between them is bounded to one core period (689.655 ps) without a hold check, since each crossing enters a ``rast_sync`` or is data held behind a synchronised handshake. ``rst_n`` is asynchronous and gets the same bound into ``rast_reset_sync``. The memories have a typical view only and carry a 10% derate. The scan ports of the 40 core-clock chains get 200 ps each way in the functional mode, which the slice's 450 ps output budget and about 500 um of buffered wire to the west edge leave, and 1000 ps each way in the shift mode, which leaves the slice's 1500 ps after the same wire. The ``hclk`` chain (bit 40) has the AHB-Lite budget in the functional mode.
+The top's port budgets on ``prim_``, ``depth_``, ``cov`` and the AHB-Lite ports are the specification's. ``clk`` and ``hclk`` are asynchronous, and every path between them is bounded to one core period (689.655 ps) without a hold check, since each crossing enters a ``rast_sync`` or is data held behind a synchronised handshake. ``rst_n`` is asynchronous and gets the same bound into ``rast_reset_sync``. The memories have a typical view only and carry a 10% derate. The scan ports of the 44 core-clock chains (bits 0 to 43) get 200 ps each way in the functional mode, which the slice's 450 ps output budget and about 500 um of buffered wire to the west edge leave, and 1000 ps each way in the shift mode, which leaves the slice's 1500 ps after the same wire. The ``hclk`` chain (bit 44) has the AHB-Lite budget in the functional mode.
 
 Modes
 -----

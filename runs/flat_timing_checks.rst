@@ -1,7 +1,7 @@
 Flat timing of the top
 ======================
 
-The flat timing check times ``rast_top`` with each of the eight ``u_slice_N`` instances linked to the slice's own netlist and annotated with the slice's own SPEF (``read_spef -path u_slice_N``), so the slice's Liberty view is never used. ``checks/run_flat_timing.sh`` starts one ``sta`` per mode and corner on ``checks/flat_timing.tcl`` (func and shift, SS and FF, three at a time with 4 threads and a time-out of 2400 s each) and prints one ``pass`` or ``FAIL`` line per check. ``make flat-timing`` runs it into ``build/checks/flat``, and ``make signoff`` runs it after the other own checks. Each ``sta`` holds about 4.7 GB and takes 4 to 6 minutes, so a run takes 8 to 10 minutes.
+The flat timing check times ``rast_top`` with each of the eight ``u_slice_N`` instances linked to the slice's own netlist and annotated with the slice's own SPEF (``read_spef -path u_slice_N``), so the slice's Liberty view is never used. ``checks/run_flat_timing.sh`` starts one ``sta`` per mode and corner on ``checks/flat_timing.tcl`` (func and shift at SS and FF, and func at TT, three at a time with 4 threads and a time-out of 2400 s each) and prints one ``pass`` or ``FAIL`` line per check. ``make flat-timing`` runs it into ``build/checks/flat``, and ``make signoff`` runs it after the other own checks. Each ``sta`` holds about 4.7 GB and takes 4 to 6 minutes, so a run takes 8 to 10 minutes.
 
 The SDCs are read with ``SIGNOFF_MODE`` set and ``clock_tree_built`` at 1, so scan_en is held low in func and the port budgets count from the mean clock arrival at the registers. Clocks are then propagated.
 
@@ -30,7 +30,7 @@ The SDCs are read with ``SIGNOFF_MODE`` set and ``clock_tree_built`` at 1, so sc
      - the SDC's ``set_max_transition`` on a clock
      -
 
-Arrivals are the late ones, with the SDC's derates in. Setup at FF and hold at SS are printed as figures only. The clock pin slew is checked only where an SDC sets a limit on a clock. Neither SDC does today, so that line reads ``not applicable``.
+Arrivals are the late ones, with the SDC's derates in. Setup at FF and hold at SS are printed as figures only. Since run 035 a fifth ``sta`` times the functional mode at TT, and the functional run at each corner prints the clock arrival from ``clk`` (earliest, mean and latest over every flop and SRAM clock pin, slice flops included) and from ``hclk`` as a figure line; the limits on insertion and skew apply at SS only. With the fifth run the check took 454 and 465 s on the layout of run 033 (in ``build/checks/flat_dev``). In its first run the shift run at SS no longer wrote the clock figures that the slew line needs, and the check failed with ``shift_SS: no clock_transition_limit figure``; the clock figures are now written in every run at SS and in every functional run. The clock pin slew is checked only where an SDC sets a limit on a clock. Neither SDC does today, so that line reads ``not applicable``.
 
 A result is voided, and its check fails, where a register clock pin has no rising clock, where a driver is partially annotated, or where an unannotated driver has loads. Spare outputs (CON, SN, tie cells) drive no load and are left unannotated by the extractor, 793 of them in the flat design. A missing input, a crash, a time-out or a missing figure fails every check that needs it. Without the top SPEF the script runs only with ``FLAT_TIMING_DEVELOPMENT=1``. It then marks every line as not valid and exits with 3 even when every check passes.
 

@@ -54,7 +54,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - M5 and M7 are both vertical, so M5 straps over the SRAM pins cannot reach M7 without M6, and the macros float.
      - M5 and M6 straps over every macro, M6 joined to M7.
      - Power grid check of both nets at the top, then the sign-off IR check fed at the bumps.
-     - passes on run 020: sign-off ``grid`` and ``ir`` (0.93% on VDD, 0.81% on VSS)
+     - passes on run 036: sign-off ``grid``, and ``ir`` fed at the bumps (1.67% on VDD, 1.41% on VSS); runs up to 034 fed the M9 straps over their whole length
    * - R8
      - high
      - Walking every tile of the widened box starves the fine pipes under disparity (about 128 pixel tests per cycle for a 6 px triangle at 55 px disparity).
@@ -90,7 +90,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - The top's IR-drop analysis carries the SRAM load (112 mW) but no load for the eight slices, which hold most of the cells, so the top mesh can pass 2.25% without the slices' current.
      - The sign-off IR check of the top adds, to each instance of a hardened block, that block's power from its own sign-off run, so no figure has to be typed into the top's limits. The slice's own run therefore comes first, and the top's grid is sized for about 30 mW per slice.
      - Top IR-drop run with the slice load.
-     - passes, top sign-off ``ir`` of run 020: 0.93% on VDD and 0.81% on VSS, each slice counted with the 6.28 mW of its own run
+     - passes, top sign-off ``ir`` of run 036, fed at the bumps: 1.67% on VDD and 1.41% on VSS, each slice counted with the 6.48 mW of its own run
    * - R14
      - high
      - A clear that waits only for the update path, the traversal and the depth test starts while a primitive still waits for a register file entry in the setup FIFO. That primitive is later traversed against a store being written.

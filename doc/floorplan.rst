@@ -210,7 +210,7 @@ Power grid
 
 The slices' own grids end on M6 straps, which are their supply pins, and every M7 strap that crosses a slice joins them. Via arrays from M6 up are spaced at 0.078 um (V6, V7) and 0.114 um (V8), because the generator's default spacing breaks the kit's cut spacing rules. The M7 pitch keeps every rail within 2.7 um of a via stack. The SRAM grids have no halo, since a halo took the stacks off the rows beside each macro.
 
-The top's share of the static IR drop is 2.25% at SS, 14.2 mV of 0.63 V. The load is 6 mW for each fakeram7_256x256 and 4 mW for each fakeram_256x128 (112 mW), 30 mW for each slice (240 mW) and the top's own logic, which was taken as 60 to 100 mW. The block is fed from bumps on both rails, 40 um apart in each direction, with the VSS array half a pitch off the VDD array in both directions (VDD at x, y = 10 + 40i, 10 + 40j, VSS at 30 + 40i, 30 + 40j) and pads of 16 um. A hook after the grid writes the feed points for sign-off to ``power_sources.toml`` in the reports, three on every M9 strap of the net under each pad.
+The top's share of the static IR drop is 2.25% at SS, 14.2 mV of 0.63 V. The load is 6 mW for each fakeram7_256x256 and 4 mW for each fakeram_256x128 (112 mW), 30 mW for each slice (240 mW) and the top's own logic, which was taken as 60 to 100 mW. The block is fed from bumps on both rails, 40 um apart in each direction, with the VSS array half a pitch off the VDD array in both directions (VDD at x, y = 10 + 40i, 10 + 40j, VSS at 30 + 40i, 30 + 40j) and pads of 16 um. A hook after the grid writes the feed points for sign-off to ``power_sources.toml`` in the reports, three on every M9 strap of the net under each pad, 567 for each net. ``signoff/rast_top.sources.toml`` holds them for the top's sign-off configuration (``make top-sources`` writes it, and ``make sources-check-top`` fails when it differs from the build's).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ The top's share of the static IR drop is 2.25% at SS, 14.2 mV of 0.63 V. The loa
      - 3.21%
      - 3.30%
 
-These drops are estimates from the flow's analysis after placement, with a placeholder slice abstract, each macro's power spread over its pins and the logic power spread over the cells by area. The trial netlist carried half the cell area of the top for the same power, which makes its rail drops about twice as high. Sign-off repeats the analysis on the routed layout, with each slice's own power (6.28 mW from the slice's sign-off) at its M6 supply pins. On run 020 it reads 0.93% on VDD and 0.81% on VSS, within the top's 2.25%.
+These drops are estimates from the flow's analysis after placement, with a placeholder slice abstract, each macro's power spread over its pins and the logic power spread over the cells by area. The trial netlist carried half the cell area of the top for the same power, which makes its rail drops about twice as high. Sign-off repeats the analysis on the routed layout, fed at these points, with each slice's own power (6.48 mW from the slice's sign-off) at its M6 supply pins. In run 036 it reads 1.67% on VDD and 1.41% on VSS, within the top's 2.25%. Up to run 034 the sign-off configuration named no feed points, so the check fed each net over the whole length of its M9 straps and read 0.90% and 0.80%, which understated the drop.
 
 Clock
 ~~~~~
@@ -281,7 +281,7 @@ Every group is then balanced to the slices' flip-flops. The target is the mean a
 
 These are estimates after the tree of run 005, with placement parasitics, and they rest on the SRAMs' typical-only model where an SRAM is involved. The latest registers, 619 ps, stand behind the setup pipeline's gates in the south half of the west region, whose registers cover about 100 x 100 um.
 
-On the routed top of run 034, timed flat with every slice's netlist and parasitics at SS, the clock reaches its 66,318 pins (top flip-flops, slice flip-flops and SRAMs) between 465.9 and 562.8 ps, 517.3 ps on average. The skew of 96.9 ps runs from the earliest SRAM to the latest queue register, within the specification's 120 ps, and the insertion stays within its 650 ps (``runs/flat_timing_checks.rst``).
+On the routed top of run 036, timed flat with every slice's netlist and parasitics at SS, the clock reaches its 66,318 pins (top flip-flops, slice flip-flops and SRAMs) between 465.9 and 562.8 ps, 517.3 ps on average (358.3 to 430.4 ps, mean 396.5, at TT; 296.6 to 361.7 ps, mean 331.1, at FF). The skew of 96.9 ps runs from the earliest SRAM to the latest queue register, within the specification's 120 ps, and the insertion stays within its 650 ps (``runs/flat_timing_checks.rst``).
 
 Scan
 ~~~~

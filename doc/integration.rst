@@ -1,52 +1,256 @@
 Integration notes
 =================
 
-Barmouth-RAST is delivered as one hard macro, ``rast_top``, with the eight ``rast_slice`` macros placed inside it. The integrator receives the top's GDS, netlist, SPEF and SDC (``make top-final``, in ``build/top/final``), its abstract LEF and Liberty models at SS, TT and FF (``make top-views``, in ``build/top/views``), and the same views of the slice for reference (``make slice-final slice-views``). Each model is written from the routed database and its SPEF with that corner alone loaded and the SDC without its driving cell; the SRAMs have only a typical view, which every corner's model uses. This note gives what the block expects at its pins.
+Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. Every figure here comes from release 1.0, run 036: ``make signoff`` in a clean clone of the release commit (``runs/036_release.rst``, excerpt ``runs/signoff/release_036.txt``), unless another run is named. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
 
-Pins and edges
---------------
+Hand-off set
+------------
 
-Primitives, depth updates, AHB-Lite, ``scan_en``, the clocks and the resets enter on the west edge, with the scan chains of the top and of slices 0, 1, 4 and 5. The scan chains of slices 2, 3, 6 and 7 enter and leave on the east edge, at the channel between the slice rows. Slices 0 to 3 send coverage out of the north edge and slices 4 to 7 out of the south edge, each slice's pins above or below it, toward the shader clusters. Pins on the west and east edges are on M4 and M6, those on the north and south edges on M5 and M7 (as in the top's LEF, ``make top-views``).
-
-Drivers and loads
------------------
+``make handoff`` gathers the set from the build into ``build/handoff/rast_top`` and ``build/handoff/rast_slice``, and writes ``build/handoff/MANIFEST.txt`` with each file's size, SHA-256 and the commit that it was built from, marked clean or with uncommitted changes. ``make signoff`` builds it before the sign-off runs. Nothing of the set is committed; it is rebuilt from the sources.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Input driver assumed for every input, clocks included
-     - BUFx4f_ASAP7_75t_R
-   * - Load on every output
-     - 10 fF
-   * - Input budget, ``prim_*``
-     - 275 ps after ``clk`` (both ways)
-   * - Input budget, ``depth_*``
-     - 345 ps after ``clk`` (both ways)
-   * - Output budget, ``covK_*``
-     - 345 ps after ``clk``
-   * - Budget, ``ahb_*`` and ``hresetn``
-     - 560 ps after ``hclk``, each way
+   * - File (in each level's folder)
+     - How it is made
+     - Read in this repository by
+   * - ``rast_top.gds``
+     - The final layout of the top, streamed with the cells' layouts and each slice's own cell (``rast_slice_merge.gds``) merged in. The SRAMs are LEF abstracts with no layout.
+     - the top's sign-off (``drc``, ``lvs``, ``macros``)
+   * - ``rast_top.lef``
+     - Abstract of the final database (``write_abstract_lef -bloat_occupied_layers``): the die outline, the signal pins on the edges, the M9 supply straps as supply pins, and M1 to M9 obstructed over the whole die.
+     - no consumer in this repository
+   * - ``rast_top_SS.lib``, ``rast_top_TT.lib``, ``rast_top_FF.lib``
+     - ``write_timing_model`` on the final database and SPEF, one session a corner with only that corner's cells and the slice model of that corner loaded, from the functional SDC without ``set_driving_cell``, propagated clock, source latency 0. The SRAMs' typical view stands in at every corner, with the SDC's 10% derate. *(estimate: SRAM views)*
+     - no consumer in this repository
+   * - ``rast_top.v``
+     - The final netlist of the layout (after the ECO and fill stages), with each slice as an instance of ``rast_slice``.
+     - the equivalence check against the synthesized netlist, the scan shift check, the flat timing check
+   * - ``rast_top.spef``
+     - Extraction of the final layout with the kit's one rule set (it serves every corner).
+     - the flat timing check
+   * - ``rast_top.func.sdc``, ``rast_top.shift.sdc``
+     - The constraints of the two modes, as committed in ``constraints/``. They source the sign-off command's helper (``at_mean_arrival``), which an integrator's timer does not have; the port budgets below give the same figures.
+     - the top's sign-off, the flat timing check
+   * - ``rast_top.pins.txt``
+     - ``flow/common/pin_table.py`` on the top's LEF: each edge with its layers, and each bus with its count, direction and span.
+     - no consumer in this repository
+   * - ``rast_slice.gds``
+     - The final layout of the slice with the cells' layouts merged.
+     - the top's sign-off (``macros``, ``drc``, ``lvs``); the top's own merge uses the slice's cell alone (``build/slice/views/rast_slice_merge.gds``)
+   * - ``rast_slice.lef``
+     - Abstract of the final slice: the pins on M5 at the outer and inner edges, the M6 supply straps as supply pins, M1 to M6 obstructed.
+     - the top's floorplan, placement and routing, and the top's sign-off
+   * - ``rast_slice_SS.lib``, ``rast_slice_TT.lib``, ``rast_slice_FF.lib``
+     - As for the top, one session a corner, from the slice's functional SDC without ``set_driving_cell``.
+     - the top's layout (SS and FF), the top's Liberty models (each its corner), the top's sign-off at each corner
+   * - ``rast_slice.v``, ``rast_slice.spef``
+     - The slice's final netlist and extraction.
+     - the flat timing check (one copy of each under every slice instance), the top's scan shift check, the slice's equivalence check
+   * - ``rast_slice.func.sdc``, ``rast_slice.shift.sdc``
+     - The slice's constraints, as committed.
+     - the slice's sign-off
+   * - ``prf_ports_SS.rpt``, ``prf_ports_FF.rpt``
+     - ``make slice-prf-ports``: the worst setup and hold of each of the register file's four read ports and of its write port, at SS and FF, on the final slice with its SPEF.
+     - no consumer in this repository
+   * - ``rast_slice.pins.txt``
+     - As for the top.
+     - no consumer in this repository
 
-Every budget counts from the mean clock arrival at the block's own registers, not from the ``clk`` pin. In run 034 that mean is 517.3 ps after the pin at SS (508.9 ps in run 020), over every flop and SRAM of the block with the slices' flops (flat timing check). The outside logic therefore meets its share when its own registers are clocked with about the same latency, as the clusters are once they are balanced with the block.
+Each Liberty model was written with its corner alone loaded, so its arcs are that corner's: the clock-to-output of ``cov0_left_valid`` at the smallest load is 622.1 ps in ``rast_top_SS.lib``, 476.9 ps in the TT model and 397.9 ps in the FF model (read from the hand-off models of run 036). The models cover the functional mode only.
+
+Pins
+----
+
+The top has 1,222 signal pins, all on the die edge (``rast_top.pins.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports, south to north or west to east
+   * - west
+     - 374
+     - M4 216, M6 158
+     - ``ahb_*``, ``hclk`` and ``hresetn`` from 0.8 to 74.4 um; ``depth_*`` at 142.7 to 144.4 um; ``scan_in``, ``scan_out`` of chains 0, 1, 4, 5 and 32 to 44 (29 each) from 149.3 to 209.2 um, with ``scan_en`` at 179.1 um, ``clk`` at 179.3 um and ``rst_n`` at 183.8 um; ``prim_*`` from 214.1 to 224.8 um
+   * - north
+     - 408
+     - M5 255, M7 153
+     - ``cov0_*`` to ``cov3_*``, each slice's left interface over the west part of that slice and its right interface over the east part, from 171.5 to 566.8 um
+   * - east
+     - 32
+     - M4 18, M6 14
+     - ``scan_in``, ``scan_out`` of slices 2, 3, 6 and 7 (chains 8 to 15 and 24 to 31), from 175.0 to 183.6 um, at the channel between the slice rows
+   * - south
+     - 408
+     - M5 255, M7 153
+     - ``cov4_*`` to ``cov7_*``, in the same order and at the same x as ``cov0_*`` to ``cov3_*``
+
+Pins on the west and east edges are on M4 and M6, those on the north and south edges on M5 and M7. M8 and M9 carry only the supply. The LEF obstructs M1 to M9 over the whole die, so no chip-level wire may cross the block.
+
+Drivers, loads and port budgets
+-------------------------------
+
+Every input is assumed driven by a BUFx4f_ASAP7_75t_R, clocks included, and every output drives 10 fF. The budgets are the specification's and are given as the time used outside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block, functional mode
+   * - ``prim_*`` (in) and ``prim_ready`` (out)
+     - 275 ps after ``clk``
+   * - ``depth_*`` (in) and ``depth_ready`` (out)
+     - 345 ps after ``clk``
+   * - ``covK_*`` (out)
+     - 345 ps after ``clk``
+   * - ``ahb_*`` and ``hresetn``
+     - 560 ps after ``hclk``, each way
+   * - ``scan_in[0..43]``, ``scan_out[0..43]``
+     - 200 ps after ``clk``, each way
+   * - ``scan_in[44]``, ``scan_out[44]``
+     - 560 ps after ``hclk``, each way
+   * - ``rst_n``
+     - asynchronous, bounded to one core period (689.655 ps) into its synchroniser
+
+In the shift mode every scan port has 1,000 ps each way at the 5 ns shift period, and the other ports keep their functional budgets. Every hold budget is 0 ps.
+
+Every budget counts from the mean clock arrival at the registers that sign-off sees in the top, where each slice is a Liberty model, not from the clock pin: the SDC takes as reference the register nearest that mean at each corner. The top's sign-off measured these means (check ``clocks``, items ``port_skew``, mode ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean arrival
+     - ``hclk``, mean arrival
+   * - SS
+     - 488.0 ps
+     - 71.0 ps
+   * - TT
+     - 375.7 ps
+     - 51.1 ps
+   * - FF
+     - 313.7 ps
+     - 40.7 ps
+
+The port registers lie within 26.3 ps (``clk``) and 44.6 ps (``hclk``) of these means at SS, inside the 5% of the period that the check allows. The slices' flip-flops come later than the top's, as the next section shows.
 
 Clocks
 ------
 
-``clk`` is the 1.45 GHz core clock and ``hclk`` the 800 MHz fabric clock. The two are asynchronous. The insertion delay from the ``clk`` pin to every flop and SRAM of the block, slice flops included, is at most 650 ps, so that the block can be balanced with the shader clusters. The integrator should plan a source latency that aligns the clusters' registers with that figure. In scan shift both clocks run at 200 MHz with ``scan_en`` high.
+``clk`` is the 1.45 GHz core clock (689.655 ps) and ``hclk`` the 800 MHz fabric clock (1.25 ns). The two are asynchronous: every path between them enters a two-stage synchroniser or is data held behind a synchronised handshake. In scan shift both run at 200 MHz.
+
+The insertion delay from the ``clk`` pin to each of the block's 66,318 clock pins (14,246 top flip-flops, 52,048 slice flip-flops and 24 SRAMs), timed flat with every slice's netlist and parasitics (flat timing check), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - ``hclk`` (48 flip-flops): earliest, mean, latest
+   * - SS
+     - 465.9 ps
+     - 517.3 ps
+     - 562.8 ps
+     - 29.6, 79.4, 93.7 ps
+   * - TT
+     - 358.3 ps
+     - 396.5 ps
+     - 430.4 ps
+     - 21.6, 56.5, 66.5 ps
+   * - FF
+     - 296.6 ps
+     - 331.1 ps
+     - 361.7 ps
+     - 17.8, 44.7, 52.6 ps
+
+The specification allows at most 650 ps to every flop and SRAM and 120 ps of skew, at SS; the skew is 96.9 ps, from the earliest SRAM to the latest queue register. The SRAMs' clock pins are balanced 10 ps ahead of the slices' flip-flops, since the macros want 50 ps of hold at their inputs *(estimate: SRAM views)*. The block was timed with an ideal source at its pins: any latency ahead of the ``clk`` pin adds to all of these figures alike.
+
+For the port budgets above, the shader clusters' and the setup unit's registers that meet the block's ports are clocked with the mean arrival of the previous section, 488.0 ps after the common root at SS, 375.7 ps at TT and 313.7 ps at FF; an earlier or later outside clock takes the difference from one side's budget and gives it to the other. Balanced with the whole block instead, the outside registers would sit at the flat mean, 517.3 ps at SS.
 
 Resets
 ------
 
-``rst_n`` may be asserted and released asynchronously. It is synchronised inside. ``hresetn`` must be released synchronously to ``hclk``. The minimum lengths are 16 ``clk`` and 8 ``hclk`` cycles for ``rst_n``, and 8 ``hclk`` and 16 ``clk`` cycles for ``hresetn``. After ``rst_n`` the block clears coarse depth (about 260 core cycles) before ``prim_ready`` first rises.
+``rst_n`` is active low and may be asserted and released asynchronously. It enters only ``rast_reset_sync`` (two stages) and reaches the top's registers by the fourth rising ``clk`` edge after it falls, and the queues and slices by the fifth. From the sixth rising edge on, and until ``rst_n`` has been high for as many edges, no coverage ``valid`` is 1 and ``prim_ready`` and ``depth_ready`` are 0. ``hresetn`` is active low and synchronous to ``hclk``; it resets the AHB-Lite slave directly, and a transfer in the first ``hclk`` cycle after it rises is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles and 8 ``hclk`` cycles
+   * - ``hresetn`` alone
+     - 8 ``hclk`` cycles and 16 ``clk`` cycles
+   * - both
+     - the longer of the two
+
+Both clocks must run during either reset. AHB-Lite accesses to core registers complete with ERROR while the core is in reset. The effect of each reset alone is in the specification (Barmouth-RAST specification, Clocks, resets and modes).
+
+Clear sequence and STATUS.IDLE
+------------------------------
+
+After ``rst_n`` the block clears coarse depth, 256 cycles of writes, before ``prim_ready`` and ``depth_ready`` first rise. To start a new frame, software:
+
+1. waits until ``STATUS.IDLE`` (address 0x04, bit 0) reads 1: nothing is in the block from the input register to the last coverage, and no depth update is waiting or in flight;
+2. waits until the depth units have returned, and the block has taken, every depth update of the finished frame;
+3. writes 1 to ``CONTROL.CLEAR`` (address 0x00, bit 0). ``prim_ready`` and ``depth_ready`` fall, ``STATUS.CLEARING`` (bit 1) reads 1, every tile maximum of both eyes is set to 0xFFFF in 256 cycles, and the ready signals rise again. The bench holds every clear it starts to 256 to 355 core cycles from the write to the ready signals' rise.
+
+A clear written before step 2 can be followed by late updates of the old frame, which would then reject visible tiles of the new one. The registers and their ERROR responses are in the interface specification (Barmouth-RAST interface, AHB-Lite registers).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on the M8 and M9 mesh. Static IR drop is held to 2.25% of the supply in the top and 0.75% inside each slice at the SS corner. That figure assumes supply bumps on both rails at the pitch stated in the flow notes (Barmouth-RAST flow, Power grid).
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its supply pins are the M9 straps: 52 of VDD and 53 of VSS, 1.6 um wide, vertical, each net every 10.8 um (VDD at x = 10.26 + 10.8k um, VSS at x = 4.86 + 10.8k um), from y = 2.15 to 356.4 um. M8 straps of the same width and pitch run horizontally under them. The chip's bumps must land on these straps: the sign-off drop assumes bumps on both rails every 40 um in each direction, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um, with pads of 16 um, and feeds each net at three points on every one of its M9 straps under each pad (567 points a net, ``signoff/rast_top.sources.toml``). A sparser bump array drops more: in the floorplan's estimates, 60 um took VSS from 1.16% to 2.11% and 80 um to 3.30% (Barmouth-RAST floorplan, Power grid).
 
-Software
---------
+At that feed the static drop at SS is 1.67% on VDD and 1.41% on VSS in the top, with each slice's own 6.48 mW at its M6 pins, and 0.35% (VSS) and 0.32% (VDD) inside a slice, within the specification's 2.25% and 0.75% shares of 3% *(estimate: SRAM views, whose power is taken as 6 mW for each 256x256 macro and 4 mW for each 256x128 macro)*. The top's power at SS is 287.45 mW (sign-off ``power``, activity of the bench workload without glitches).
 
-The register map is in the interface specification (Barmouth-RAST interface, AHB-Lite registers). Before writing CONTROL.CLEAR for a new frame, software waits until STATUS.IDLE is 1 and every depth update of the finished frame has been taken.
+Scan
+----
+
+The block has 45 scan chains and one ``scan_en``; there is no test-mode pin. Chain 4K + C (C = 0 to 3) is chain C of slice K, chains 32 to 43 are the top's own on ``clk`` and chain 44 is the top's own on ``hclk``. In the shift mode ``scan_en`` is 1, both clocks run at 200 MHz and every clock gate is held open by its scan enable. Each flip-flop is an SDFHx1, which has only an inverted output, so the value at ``scan_out`` after a chain's length of shift clocks is the value shifted in, inverted when the chain holds an odd number of inversions. The scan shift check traces each chain in the final netlists, counting the flip-flops and any inverter on the way, and confirms each length and polarity by simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - Output
+   * - 0, 2, 4, ..., 30 (each slice's chains 0 and 2)
+     - 1,626
+     - as shifted in
+   * - 1, 3, 5, ..., 31 (each slice's chains 1 and 3)
+     - 1,627
+     - inverted
+   * - 32 to 36, 38 to 42
+     - 1,187
+     - inverted
+   * - 37, 43
+     - 1,188
+     - as shifted in
+   * - 44 (``hclk``)
+     - 48
+     - as shifted in
+
+The 66,342 scan flip-flops are all on chains. No chain ends on a synchroniser's first stage: the synchroniser stages lead the first chain of their clock. The chains and the capture mode are not covered by an ATPG run; no pattern set is delivered.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for logic changes made in metal alone: 30 groups in each slice and 84 in the top, each of two inverters, one buffer, two NAND2, two NOR2 and one each of AND2, OR2, AO21, OA21, AOI22, OAI22, XOR2 and AO32, all LVT, with one TIELOx1 that ties every input of the group (net ``spare_<group>_low``). Outputs are open. The cells are named ``spare_<group>_<function>_<copy>``, fixed and ``dont_touch``, and hold no flip-flop. Every standard cell of the slice is within 10.7 um of a group, and every standard cell of the top outside the clock trunk's corridor within 34.0 um; the 299 cells in the corridor are up to 89.2 um from one. They make up 0.94% of the slice's standard cell area and 1.01% of the top's.
+
+A metal-only change moves the inputs of the spares it uses from the tie net to the logic, connects their outputs to the new loads and leaves the other cells of the group on the tie cell. It changes no base layer, so it is made as a script on the routed database, after which the GDS, netlist, SPEF and Liberty models of the level are written again and signed off. A change inside a slice changes every copy of the slice. No metal-only change has been made or scripted in this release.
+
+What these figures do not cover
+-------------------------------
+
+* The SRAMs have typical-only timing and power views. Every corner uses the typical view with a 10% derate, so the paths into and out of the SRAMs, their clock pins' arrival, their power and their share of the IR drop are estimates. The sign-off command notes this on its ``slack`` and ``power`` checks.
+* The DRC deck ran on the windows that the sign-off command draws: 418 of the top's 2,088 windows and 36 of a slice's 80, not on the whole die *(sampled DRC)*. The router's own check found no violation on either level.
+* The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. Inside each slice the top's LVS traces only to its pins; the slice's own run covers the inside.
+* The kit has no antenna rules, so no antenna check ran.
+* The power comes from a simulation without cell delays, so glitch power is left out.
+* Sign-off's ``rtl`` check rests two of 52,254 compare points on 20,000 random cycles (``u_front.u_tile_test.first_pass[0]`` and ``[1]``); the equivalence tool proves the RTL, the synthesized netlist and the final netlist equal at both levels.

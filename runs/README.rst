@@ -246,3 +246,27 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 29,916 and 86,373
      - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 12,507 cells
      - ``034_release.rst``
+   * - 035
+     - both
+     - 051742a
+     - ``make signoff`` from a clean clone beside the limits, the top's ``ir`` fed at the bumps; SIGNOFF PASS at both levels with ``--release``, repeated as run 036 after the excerpt script changed
+     - as run 036
+     - 0
+     - as run 036
+     - as run 036
+     - 0
+     - 29,916 and 86,373
+     - as run 036
+     - ``036_release.rst``
+   * - 036
+     - both
+     - 3cef64d
+     - release 1.0: ``make signoff`` from a clean clone beside the limits; SIGNOFF PASS at both levels with ``--release``, the top's ``ir`` fed at the bumps
+     - slice +4.9, top +22.6 (sign-off +12.0 and +13.4)
+     - 0
+     - slice +7.3, top +7.6 (sign-off +7.2 and +7.6)
+     - slice 0, top 246 edges, free tracks
+     - 0
+     - 29,916 and 86,373
+     - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 12,507 cells
+     - ``036_release.rst``

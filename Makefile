@@ -388,6 +388,21 @@ top-timing:
 	TIMING_REPORT=$(CURDIR)/$(TOP)/timing_$(STAGE) > $(TOP)/timing_$(STAGE).log 2>&1 || { tail -30 $(TOP)/timing_$(STAGE).log; exit 1; }
 	grep -E "^(slow|fast): setup|^cells " $(TOP)/timing_$(STAGE).log
 
+# record of the top's repair cells at FF: the hold cells by load, by launching and capturing clock group and by
+# register stage, the clock arrival of each group pair, the SRAM inputs' hold requirement, the rebuffers by net
+HOLD_ODB ?= $(TOP_FINAL)/rast_top.odb
+HOLD_SPEF ?= $(TOP_FINAL)/rast_top.spef
+HOLD_OUT ?= $(TOP)/hold_record
+HOLD_CORNER ?= fast
+.PHONY: top-hold-record
+top-hold-record:
+	mkdir -p $(HOLD_OUT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_record.tcl RUN_LOG_NAME_STEM=hold_record CORNERS=$(HOLD_CORNER) \
+	VIEW_ODB=$(abspath $(HOLD_ODB)) VIEW_SPEF=$(if $(filter placement,$(HOLD_SPEF)),placement,$(abspath $(HOLD_SPEF))) MODE_SDC=$(CURDIR)/constraints/rast_top.func.sdc \
+	HOLD_FACTS=$(abspath $(HOLD_OUT))/facts.tsv > $(HOLD_OUT)/facts.log 2>&1 || { tail -30 $(HOLD_OUT)/facts.log; exit 1; }
+	python3 flow/common/hold_record.py $(HOLD_OUT)/facts.tsv > $(HOLD_OUT)/record.txt
+	cat $(HOLD_OUT)/record.txt
+
 # pictures of the placed top, with the density of its cells, and of the final top
 TOP_IMAGE_LEF = $(KIT_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/rast_slice.lef

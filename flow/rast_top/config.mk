@@ -110,6 +110,8 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 25
 export ECO_MACRO_MARGIN = 30
 export ECO_RECOVER_SLACK = 105
+# rounds of repair and routing at most, the first included; a further one runs only on a hold miss once routed
+export ECO_ROUNDS = 3
 # useful skew: registers under ECO_SKEW_BELOW after repair, one LVT buffer in front of the clock pin
 export ECO_SKEW_BELOW = 5
 export ECO_SKEW_KEEP = 30

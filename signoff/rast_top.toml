@@ -3,6 +3,12 @@ include = ["signoff/rast_top.limits.toml", "signoff/rast_top.sources.toml"]
 design = "designs/rast_top.json"
 patience = 4
 
+# Release 1.1 changes how the layout meets hold and setup, not what the block does, so the top's power at SS on the
+# workload stays at or under release 1.0's 287.45 mW (run 036). A goal of this project, not one of the specification's limits.
+[[goal]]
+figure = "power_mw"
+max = 287.45
+
 [files]
 synth = "build/top/synth/rast_top.v"
 def = "build/top/final/rast_top.def"

@@ -110,8 +110,14 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 25
 export ECO_MACRO_MARGIN = 30
 export ECO_RECOVER_SLACK = 105
-# rounds of repair and routing at most, the first included; a further one runs only on a hold miss once routed
+# rounds of repair and routing at most, the first included; a further one runs only where an end is under
+# HOLD_SLACK_MARGIN once routed
 export ECO_ROUNDS = 3
+# Hold margin of the ECO alone. Sign-off read the final top of run 037c up to 7.4 ps worse in hold at FF than the
+# flow's extraction (-2.0 against +5.4 ps, a scan hop from a queue's buffer_head into a south strip register), its clock
+# arrivals later on the long feeds of the strip and SRAM branches; release 1.0's hold repair had hidden that under the
+# slack it kept in hand. Earlier stages keep HOLD_SLACK_MARGIN.
+export ECO_HOLD_MARGIN = 12
 # useful skew: registers under ECO_SKEW_BELOW after repair, one LVT buffer in front of the clock pin
 export ECO_SKEW_BELOW = 5
 export ECO_SKEW_KEEP = 30

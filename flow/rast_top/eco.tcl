@@ -25,7 +25,7 @@ set_clock_uncertainty -setup [expr {20.7 + $::env(ECO_MACRO_MARGIN)}] $macro_clo
 remove_fillers
 global_route
 global_route -start_incremental
-repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # threshold recovery
 # The repairs before routing left 28.9% of the cells in SLVT (run 015), over the specification's 28%. An SLVT
@@ -57,7 +57,7 @@ foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
   }
 }
 puts "threshold recovery: $recovered cells from SLVT to LVT"
-repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # useful skew at the setup misses that repair leaves
 # In run 019 repair stopped at -3.1 ps on u_front.u_setup.u_box.u[13], whose path was SLVT and sized
@@ -166,7 +166,7 @@ foreach gate [[ord::get_db_block] getInsts] {
 }
 puts "useful skew: $skewed_gates clock gates"
 if {[llength $skewed]} {
-  repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   foreach name $skewed {
     set register [get_cells $name]
     puts [format "useful skew: %s setup now %.1f, hold now %.1f" $name \
@@ -181,8 +181,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 # further rounds where the routed wires of the new cells leave a hold miss
 # The repair times its new cells on global routes. In run 037, with hold padded to the margin and no further, a
 # port path that met 5 ps of hold on its global route read -3.5 ps once routed. Each further round extracts the
-# routed metal again and, where an end misses hold, repairs setup and hold and routes once more, up to
-# ECO_ROUNDS rounds in all.
+# routed metal again and, where an end is under HOLD_SLACK_MARGIN of hold, repairs setup and hold and routes once
+# more, up to ECO_ROUNDS rounds in all.
 for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
@@ -191,12 +191,12 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set hold [worst_slack -min]
   puts [format "eco round %d: setup %.1f, hold %.1f" $round [worst_slack -max] $hold]
-  if {$hold >= 0} {
+  if {$hold >= $::env(HOLD_SLACK_MARGIN)} {
     break
   }
   global_route
   global_route -start_incremental
-  repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

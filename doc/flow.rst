@@ -153,6 +153,17 @@ Misses that remain after detailed routing are repaired by an ECO stage on the ro
 
 The top's ECO stage (``flow/rast_top/eco.tcl``) works the same way, with three additions. Setup is repaired to a margin of 25 ps (``ECO_SETUP_MARGIN``), and paths into the SRAMs, whose timing views are typical only, get 30 ps more (``ECO_MACRO_MARGIN``), because sign-off read the routed top 15 to 19 ps worse than the flow's extraction at such ends. Every SLVT cell outside the clock tree whose outputs keep 105 ps of setup slack takes its LVT twin (``ECO_RECOVER_SLACK``), which keeps the top's SLVT share near 20%. A register still under 5 ps of setup slack after the last repair takes one LVT buffer in front of its clock pin (``ECO_SKEW_*``), where the paths that it launches keep 30 ps of setup slack and the paths that it captures 15 ps of hold. In run 020 two registers took one, and the final setup went from -3.0 to +6.9 ps at SS. The SRAMs are left out of this step. Their Liberty does not mark them as macros, and in run 022 a BUFx2 in front of an SRAM clock pin (42 fF) read 280 ps of slew and clocked the macro 190 ps late, so the step now skips every instance whose master is a block. A clock gate whose enable is still under 5 ps of setup slack takes the same buffer in front of its clock pin, which delays the gate and every register behind it, where the paths that those registers launch keep 30 ps of setup slack and the paths that they capture, with the enable, 15 ps of hold. A gate's clock pin comes about 200 ps before its registers, the depth of the tree behind it, so an enable from a port or a far register has that much less time, and in run 027 four front end gates missed by 12 to 22 ps after repair.
 
+Hold at the top (since run 037). Every repair of the top, after the clock tree, at global route and in the ECO, repairs
+setup first and then hold, and hold repair pads only the ends that miss the margin, and only up to it (the settings are
+in ``tools/layout_settings.tcl``). For the hold pass alone the kit's delay cells HB1xp67 to HB4xp67 in LVT are allowed,
+so that an SRAM input that needs 25 to 30 ps takes one delay cell. Until release 1.0 the router's hold repair also kept
+slack in hand: every one of the final top's 16,682 hold cells left at least 10 ps of hold slack at FF, and the paths
+inside one clock group met hold without any (``runs/037_hold_record.rst``, recorded by ``make top-hold-record``). The
+ECO repairs hold to 12 ps (``ECO_HOLD_MARGIN``), since sign-off reads the strip and SRAM branches of the tree later than
+the flow's extraction does (7.4 ps worse on one scan hop in run 037c), and takes up to three rounds of repair and
+routing (``ECO_ROUNDS``), a further one wherever an end is under 5 ps of hold once routed. The final top of run 037d has
+6,388 hold cells and 75,238 cells in all.
+
 Final database and views
 ------------------------
 

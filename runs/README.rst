@@ -270,3 +270,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 29,916 and 86,373
      - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 12,507 cells
      - ``036_release.rst``
+   * - 037
+     - top
+     - 3cef64d, with the hold settings of commits 552b074 to 5b09ce9 (a to d)
+     - record of release 1.0's hold cells (``make top-hold-record``); then final, four layouts: a, hold to the margin and the delay cells freed for the whole flow (to global route); b, the delay cells for hold alone; c, ECO rounds; d, an ECO hold margin of 12 ps
+     - a -27.1 at GR; b, c, d -6.2 at GR; final b +20.0, c +20.0, d +19.9 (sign-off +4.1)
+     - 0
+     - b -3.5, c +4.8 (sign-off -2.0), d +11.9 (sign-off +4.0)
+     - 284 edges, free tracks
+     - 0
+     - a 73,790 at GR; b 74,000; c 74,009; d 75,238
+     -
+     - ``037_hold_record.rst``

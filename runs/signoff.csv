@@ -25,16 +25,16 @@ rast_top,bench_pixel_tests_per_cycle_disparity_27,239.2
 rast_top,bench_pixel_tests_per_cycle_disparity_55,205
 rast_top,bench_pixel_tests_per_cycle_one_tile,255.7
 rast_top,bench_pixel_tests_per_cycle_vertical_bar,256.1
-rast_top,cell_area_um2,12507
+rast_top,cell_area_um2,11677.9
 rast_top,core_area_um2,201696
 rast_top,die_area_um2,205704
 rast_top,excepted_endpoints,292
 rast_top,exceptions,14
-rast_top,hold_slack_ns,0.007551
+rast_top,hold_slack_ns,0.004002
 rast_top,max_delays_ns,5.68966
 rast_top,period_ns,0.689655
-rast_top,power_mw,287.447
-rast_top,setup_slack_ns,0.013355
+rast_top,power_mw,287.086
+rast_top,setup_slack_ns,0.00407
 rast_top,synth_cells,54046
 rast_top,timed_endpoints,74758
-rast_top,wire_length_um,1.64205e+06
+rast_top,wire_length_um,1.63835e+06

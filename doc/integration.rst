@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. Every figure here comes from release 1.0, run 036: ``make signoff`` in a clean clone of the release commit (``runs/036_release.rst``, excerpt ``runs/signoff/release_036.txt``), unless another run is named. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
+Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. Every figure here comes from release 1.1, run 038: ``make signoff`` in a clean clone of the release commit 600e1e3 (``runs/038_release.rst``, excerpt ``runs/signoff/release_038.txt``), unless another run is named. The section after the hand-off set says what changed from release 1.0. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
 
 Hand-off set
 ------------
@@ -57,7 +57,16 @@ Hand-off set
      - As for the top.
      - no consumer in this repository
 
-Each Liberty model was written with its corner alone loaded, so its arcs are that corner's: the clock-to-output of ``cov0_left_valid`` at the smallest load is 622.1 ps in ``rast_top_SS.lib``, 476.9 ps in the TT model and 397.9 ps in the FF model (read from the hand-off models of run 036). The models cover the functional mode only.
+Each Liberty model was written with its corner alone loaded, so its arcs are that corner's: the clock-to-output of ``cov0_left_valid`` at the smallest load is 622.8 ps in ``rast_top_SS.lib``, 478.6 ps in the TT model and 400.3 ps in the FF model (read from the hand-off models of run 038; release 1.0's were 622.1, 476.9 and 397.9 ps). The models cover the functional mode only.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 (commit 600e1e3) changes how the top's layout meets hold and setup, not what the block does. For an integrator:
+
+* Not changed: the pins, their layers and positions, the outline, the supplies and their straps, the clocks, resets, scan chains and budgets. The top's LEF and pin summary of run 038 equal release 1.0's byte for byte, and so do the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and port report; the slice's GDS differs only in the dates of its library and structure records (compared record by record).
+* Regenerated: the top's GDS, netlist, SPEF and its Liberty models at SS, TT and FF. Their arcs moved by a few picoseconds (the clock-to-output example under the hand-off set, the port budget means and the clock arrival below), so a chip-level timing run must take the 1.1 models.
+* Inside the top: 6,388 hold cells instead of 16,682 (most of them the kit's delay cells HB1xp67 to HB4xp67), 75,238 standard cells instead of 86,373, 11,678 um^2 of cell area instead of 12,507. Setup at sign-off is +4.1 ps at SS (release 1.0: +13.4 ps) and hold +4.0 ps at FF (+7.6 ps); flat, +8.5 and +7.3 ps.
 
 Pins
 ----
@@ -126,16 +135,16 @@ Every budget counts from the mean clock arrival at the registers that sign-off s
      - ``clk``, mean arrival
      - ``hclk``, mean arrival
    * - SS
-     - 488.0 ps
-     - 71.0 ps
+     - 490.4 ps
+     - 71.5 ps
    * - TT
-     - 375.7 ps
-     - 51.1 ps
+     - 377.9 ps
+     - 51.4 ps
    * - FF
-     - 313.7 ps
-     - 40.7 ps
+     - 315.9 ps
+     - 41.0 ps
 
-The port registers lie within 26.3 ps (``clk``) and 44.6 ps (``hclk``) of these means at SS, inside the 5% of the period that the check allows. The slices' flip-flops come later than the top's, as the next section shows.
+The port registers lie within 27.0 ps (``clk``) and 44.7 ps (``hclk``) of these means at SS, inside the 5% of the period that the check allows. The slices' flip-flops come later than the top's, as the next section shows.
 
 Clocks
 ------
@@ -153,24 +162,24 @@ The insertion delay from the ``clk`` pin to each of the block's 66,318 clock pin
      - Latest
      - ``hclk`` (48 flip-flops): earliest, mean, latest
    * - SS
-     - 465.9 ps
-     - 517.3 ps
-     - 562.8 ps
-     - 29.6, 79.4, 93.7 ps
+     - 464.5 ps
+     - 520.6 ps
+     - 567.1 ps
+     - 29.9, 79.8, 94.2 ps
    * - TT
-     - 358.3 ps
-     - 396.5 ps
-     - 430.4 ps
-     - 21.6, 56.5, 66.5 ps
+     - 356.9 ps
+     - 399.5 ps
+     - 434.2 ps
+     - 21.8, 56.8, 66.9 ps
    * - FF
-     - 296.6 ps
-     - 331.1 ps
-     - 361.7 ps
-     - 17.8, 44.7, 52.6 ps
+     - 295.3 ps
+     - 333.9 ps
+     - 363.5 ps
+     - 18.0, 45.0, 52.8 ps
 
-The specification allows at most 650 ps to every flop and SRAM and 120 ps of skew, at SS; the skew is 96.9 ps, from the earliest SRAM to the latest queue register. The SRAMs' clock pins are balanced 10 ps ahead of the slices' flip-flops, since the macros want 50 ps of hold at their inputs *(estimate: SRAM views)*. The block was timed with an ideal source at its pins: any latency ahead of the ``clk`` pin adds to all of these figures alike.
+The specification allows at most 650 ps to every flop and SRAM and 120 ps of skew, at SS; the skew is 102.6 ps, from the earliest SRAM to the latest queue register. The SRAMs' clock pins are balanced 10 ps ahead of the slices' flip-flops, since the macros want 50 ps of hold at their inputs *(estimate: SRAM views)*. The block was timed with an ideal source at its pins: any latency ahead of the ``clk`` pin adds to all of these figures alike.
 
-For the port budgets above, the shader clusters' and the setup unit's registers that meet the block's ports are clocked with the mean arrival of the previous section, 488.0 ps after the common root at SS, 375.7 ps at TT and 313.7 ps at FF; an earlier or later outside clock takes the difference from one side's budget and gives it to the other. Balanced with the whole block instead, the outside registers would sit at the flat mean, 517.3 ps at SS.
+For the port budgets above, the shader clusters' and the setup unit's registers that meet the block's ports are clocked with the mean arrival of the previous section, 490.4 ps after the common root at SS, 377.9 ps at TT and 315.9 ps at FF; an earlier or later outside clock takes the difference from one side's budget and gives it to the other. Balanced with the whole block instead, the outside registers would sit at the flat mean, 520.6 ps at SS.
 
 Resets
 ------
@@ -207,7 +216,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its supply pins are the M9 straps: 52 of VDD and 53 of VSS, 1.6 um wide, vertical, each net every 10.8 um (VDD at x = 10.26 + 10.8k um, VSS at x = 4.86 + 10.8k um), from y = 2.15 to 356.4 um. M8 straps of the same width and pitch run horizontally under them. The chip's bumps must land on these straps: the sign-off drop assumes bumps on both rails every 40 um in each direction, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um, with pads of 16 um, and feeds each net at three points on every one of its M9 straps under each pad (567 points a net, ``signoff/rast_top.sources.toml``). A sparser bump array drops more: in the floorplan's estimates, 60 um took VSS from 1.16% to 2.11% and 80 um to 3.30% (Barmouth-RAST floorplan, Power grid).
 
-At that feed the static drop at SS is 1.67% on VDD and 1.41% on VSS in the top, with each slice's own 6.48 mW at its M6 pins, and 0.35% (VSS) and 0.32% (VDD) inside a slice, within the specification's 2.25% and 0.75% shares of 3% *(estimate: SRAM views, whose power is taken as 6 mW for each 256x256 macro and 4 mW for each 256x128 macro)*. The top's power at SS is 287.45 mW (sign-off ``power``, activity of the bench workload without glitches).
+At that feed the static drop at SS is 1.67% on VDD and 1.41% on VSS in the top, with each slice's own 6.48 mW at its M6 pins, and 0.35% (VSS) and 0.32% (VDD) inside a slice, within the specification's 2.25% and 0.75% shares of 3% *(estimate: SRAM views, whose power is taken as 6 mW for each 256x256 macro and 4 mW for each 256x128 macro)*. The top's power at SS is 287.09 mW (sign-off ``power``, activity of the bench workload without glitches; release 1.0: 287.45 mW). It is a conservative sum, since it counts the SRAMs twice: 123.24 mW is the top's own instances by their Liberty views, of which 97.08 mW is the SRAMs' Liberty power (summed from sign-off's per-instance table), 12.21 mW the clock network, 9.59 mW the flip-flops and 4.35 mW the other logic; 51.85 mW is the eight slices at their own run's 6.48 mW each; and 112 mW is the specification's per-macro SRAM figures (6 mW for each 256x256 and 4 mW for each 256x128 macro), which sign-off adds to each SRAM on top of its Liberty power *(estimate: SRAM views)*. Release 1.0's figure split the same way into 123.6, 51.85 and 112 mW.
 
 Scan
 ----
@@ -241,7 +250,7 @@ The 66,342 scan flip-flops are all on chains. No chain ends on a synchroniser's 
 Spare cells
 -----------
 
-Both levels carry groups of spare cells for logic changes made in metal alone: 30 groups in each slice and 84 in the top, each of two inverters, one buffer, two NAND2, two NOR2 and one each of AND2, OR2, AO21, OA21, AOI22, OAI22, XOR2 and AO32, all LVT, with one TIELOx1 that ties every input of the group (net ``spare_<group>_low``). Outputs are open. The cells are named ``spare_<group>_<function>_<copy>``, fixed and ``dont_touch``, and hold no flip-flop. Every standard cell of the slice is within 10.7 um of a group, and every standard cell of the top outside the clock trunk's corridor within 34.0 um; the 299 cells in the corridor are up to 89.2 um from one. They make up 0.94% of the slice's standard cell area and 1.01% of the top's.
+Both levels carry groups of spare cells for logic changes made in metal alone: 30 groups in each slice and 84 in the top, each of two inverters, one buffer, two NAND2, two NOR2 and one each of AND2, OR2, AO21, OA21, AOI22, OAI22, XOR2 and AO32, all LVT, with one TIELOx1 that ties every input of the group (net ``spare_<group>_low``). Outputs are open. The cells are named ``spare_<group>_<function>_<copy>``, fixed and ``dont_touch``, and hold no flip-flop. Every standard cell of the slice is within 10.7 um of a group, and every standard cell of the top outside the clock trunk's corridor within 34.0 um; the 294 cells in the corridor are up to 89.5 um from one. They make up 0.94% of the slice's standard cell area and 1.08% of the top's.
 
 A metal-only change moves the inputs of the spares it uses from the tie net to the logic, connects their outputs to the new loads and leaves the other cells of the group on the tie cell. It changes no base layer, so it is made as a script on the routed database, after which the GDS, netlist, SPEF and Liberty models of the level are written again and signed off. A change inside a slice changes every copy of the slice. No metal-only change has been made or scripted in this release.
 

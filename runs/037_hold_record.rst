@@ -178,7 +178,7 @@ margin cost 1,229 cells over 037c: 492 of them now pad stages inside ``west_nort
 passed: hold +4.0 ps at FF (a depth lane's ``lane_word`` into a depth SRAM), setup +4.1 ps at SS (``depth_valid`` into
 ``u_back.u_depth.update_idle``, in a north strip group, through an HB1xp67 that the ECO put in for hold, 50 ps at SS).
 The flat timing check passed: setup +8.5 ps, hold +7.3 ps, insertion 567.1 ps at SS, skew 102.6 ps, SLVT 16.0% of the
-top. Record of 037d: ``runs/hold/run_037d_final_FF.txt``.
+top. Record of 037d: ``runs/hold/release_1.1_final_FF.txt`` (the same record, line for line, comes from the build of release 1.1, run 038, whose final top equals 037d's byte for byte).
 
 Before and after, the flow's own figures (setup at SS, hold at FF; worst path named):
 

@@ -282,3 +282,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - a 73,790 at GR; b 74,000; c 74,009; d 75,238
      -
      - ``037_hold_record.rst``
+   * - 038
+     - both
+     - 600e1e3
+     - release 1.1: ``make signoff`` from a clean clone beside the limits; SIGNOFF PASS at both levels with ``--release``, the top's power goal met
+     - slice +4.9, top +19.9 (sign-off +12.0 and +4.1)
+     - 0
+     - slice +7.3, top +11.9 (sign-off +7.2 and +4.0)
+     - slice 0, top 284 edges, free tracks
+     - 0
+     - 29,916 and 75,238 (6,388 hold cells)
+     - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 11,678 cells
+     - ``038_release.rst``

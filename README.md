@@ -4,24 +4,59 @@ Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASA
 
 ![routed top](doc/images/rast_top.png)
 
-The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (run 033). The routed slice is in `doc/images/rast_slice.png`.
+The routed top of release 1.1, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (run 038). The routed slice is in `doc/images/rast_slice.png`.
 
 ## Status
 
-**Release 1.0** is commit 3cef64d; the commit that declares it adds only documents and run records. `make signoff` in a clean clone of commit 3cef64d rebuilt both levels from the RTL to GDS, wrote the hand-off set, and the sign-off command gave **SIGNOFF PASS** on the slice and on the top with `--release`, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 036, `runs/036_release.rst`, excerpt `runs/signoff/release_036.txt`). Every figure below comes from run 036 unless another run is named. The RTL is frozen at commit 2bce7c6, and the outline it gives is derived in the specification (Barmouth-RAST specification, Outline at RTL freeze). What a chip integrator needs is in `doc/integration.rst`.
+**Release 1.1** is commit 600e1e3; the commit that declares it adds only documents and run records. `make signoff` in a clean clone of commit 600e1e3 rebuilt both levels from the RTL to GDS, wrote the hand-off set, and the sign-off command gave **SIGNOFF PASS** on the slice and on the top with `--release`, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 038, `runs/038_release.rst`, excerpt `runs/signoff/release_038.txt`); every own check passed. Every figure below comes from run 038 unless another run is named. Release 1.1 changes how the top's layout meets hold and setup, not what the block does: the RTL (frozen at commit 2bce7c6, whose outline is derived in Barmouth-RAST specification, Outline at RTL freeze), the testbench, the floorplan, the pins, the outline and the supplies are those of release 1.0, and the slice was rebuilt unchanged (its final layout equals release 1.0's byte for byte). What a chip integrator needs is in `doc/integration.rst`.
+
+**Release 1.0** is commit 3cef64d (run 036, `runs/036_release.rst`), and it stays buildable from its commit.
+
+### Release 1.1 against release 1.0
+
+| Figure | Release 1.0 (3cef64d, run 036) | Release 1.1 (600e1e3, run 038) | Bound for 1.1 |
+|---|---|---|---|
+| Hold cells in the final top | 16,682 (1,381.2 um^2) | 6,388 (505.6 um^2) | at most 8,000: **met** |
+| Final top cells | 86,373 | 75,238 | at most 76,000: **met** |
+| Final cells in all (top and 8 x 29,916 slice) | 325,701 | 314,566 | about 300,000 planned |
+| Setup rebuffers in the final top | 10,925 (983.0 um^2) | 9,952 (982.9 um^2) | |
+| Top power at SS, workload (sign-off `power`) | 287.45 mW | 287.09 mW | no higher: **met**, a goal in `signoff/rast_top.toml` |
+| Power of the hold cells / the rebuffers (sign-off `power`, per instance) | 0.62 / 1.54 mW | 0.15 / 1.55 mW | |
+| Top cell area | 12,507 um^2 | 11,678 um^2 | |
+| Top setup at SS / hold at FF, sign-off | +13.4 / +7.6 ps | +4.1 / +4.0 ps | above 0 |
+| Slice setup at SS / hold at FF, sign-off | +12.0 / +7.2 ps | +12.0 / +7.2 ps | above 0 |
+| Flat timing: setup at SS / hold at FF | +10.2 / +7.3 ps | +8.5 / +7.3 ps | above 0 |
+| Insertion delay, latest at SS (flat) | 562.8 ps | 567.1 ps | at most 650 ps |
+| Skew at SS (flat) | 96.9 ps | 102.6 ps | at most 120 ps |
+| SLVT share, top / slice | 14.6% / 12.2% | 16.0% / 12.2% | at most 28% |
+| Static IR drop at SS, top | 1.67% VDD, 1.41% VSS | 1.67% VDD, 1.41% VSS | 2.25% |
+| Pixel tests per cycle, workload | 255.9 | 255.9 | at least 230 |
+
+The hold cell and cell counts come from `make top-hold-record` (`runs/hold/release_1.0_final_FF.txt` and `runs/hold/release_1.1_final_FF.txt`), the rest from the sign-off reports and the flat timing check of runs 036 and 038.
+
+What changed, in `tools/layout_settings.tcl`, `flow/rast_top/eco.tcl` and `flow/rast_top/config.mk` (run record `runs/037_hold_record.rst`):
+
+- A record of release 1.0's top (`make top-hold-record`, `flow/common/hold_record.tcl` and `.py`) found every one of its 16,682 hold cells leaving at least 10 ps of hold slack at FF, the stages inside one clock group meeting hold with no hold cell at all, and the SRAM inputs needing 25 to 30 ps but getting 53 to 60. The router's hold repair kept that slack in hand by default. Every repair of the top now repairs setup first and then hold, and hold only at the ends that miss the margin, only up to it.
+- The hold pass alone may use the kit's delay cells HB1xp67 to HB4xp67 (LVT); one delay cell now pads an SRAM input where two to four buffers stood. Every other repair still bars them, and all other `xp` cells stay barred.
+- The ECO repairs hold to 12 ps (`ECO_HOLD_MARGIN`), because sign-off reads the strip and SRAM branches of the clock tree later than the flow's extraction; it takes up to three rounds of repair and routing where an end is under 5 ps once routed.
+- Not changed: the clock groups' targets, the SRAMs' clock advance, the scan walk, the port registers and the broadcast buses' buffering. Setup at sign-off is now +4.1 ps on `depth_valid` into a strip register, through a delay cell that the ECO put in for hold (50 ps at SS).
+
+The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW is the top's own instances by Liberty (97.08 mW of it the SRAMs' own Liberty power, 12.21 mW the clock network, 9.59 mW the flip-flops and 4.35 mW the other logic; the SRAMs' share summed from sign-off's per-instance table), 51.85 mW the eight slices at their own run's 6.48 mW, and 112 mW the specification's per-macro SRAM figures (6 mW for each of the eight 256x256 and 4 mW for each of the sixteen 256x128 macros), which sign-off adds to each SRAM instance on top of its Liberty power. The SRAMs are therefore counted twice, once by Liberty and once by the specification's figure. Release 1.0's 287.45 mW split the same way into 123.6, 51.85 and 112 mW (97.1 SRAM Liberty, 12.2 clock network, 9.6 flip-flops).
+
+### Targets of the specification
 
 | Target | Specification | Slice | Top | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | **PASS**, 28 checks | **PASS**, 30 checks, `levels` with the slice's own run | sign-off, run 036 |
-| Core clock 1.45 GHz: setup at SS | slack >= 0 | +12.0 ps | +13.4 ps (slices as Liberty models); +10.2 ps flat | sign-off `slack`; flat timing check |
+| Sign-off | SIGNOFF PASS with `--release` | **PASS**, 28 checks | **PASS**, 30 checks, `levels` with the slice's own run | sign-off, run 038 |
+| Core clock 1.45 GHz: setup at SS | slack >= 0 | +12.0 ps | +4.1 ps (slices as Liberty models); +8.5 ps flat | sign-off `slack`; flat timing check |
 | AHB-Lite clock 800 MHz, asynchronous | timed, crossings synchronised | | met within the setup slack above; `crossings` passes | sign-off `slack`, `crossings` |
-| Scan shift 200 MHz | timed in mode `shift` | passes | setup +3,450.0 ps flat, hold +7.3 ps flat | sign-off `slack`; flat timing check |
-| Hold at FF | slack >= 0 | +7.2 ps | +7.6 ps; +7.3 ps flat in `func` and `shift` | sign-off; flat timing check |
+| Scan shift 200 MHz | timed in mode `shift` | passes | setup +3,441.1 ps flat, hold +7.3 ps flat | sign-off `slack`; flat timing check |
+| Hold at FF | slack >= 0 | +7.2 ps | +4.0 ps; +7.3 ps flat in `func` and `shift` | sign-off; flat timing check |
 | Uncertainty | setup 3% of the period, hold 8 ps | in the SDC, `sdc` passes | in the SDC, `sdc` passes | sign-off `sdc` |
-| Insertion delay | <= 650 ps from `clk` to every flop and SRAM | inside the flat figure | 562.8 ps latest at SS (mean 517.3; 430.4 TT, 361.7 FF) | flat timing check |
-| Skew | <= 120 ps | | 96.9 ps at SS, SRAMs and slice flops included | flat timing check |
-| Port budgets | 275 ps primitives, 345 ps depth updates and coverage, 560 ps AHB-Lite | the slice's own budgets (`doc/flow.rst`) | as specified, counted from the mean arrival (488.0 ps at SS); port registers within 26.3 ps of it (5% allowed) | sign-off `sdc`, `constrained`, `clocks` |
-| SLVT share | <= 28% of cells at each level | 12.2% | 14.6% | flat timing check |
+| Insertion delay | <= 650 ps from `clk` to every flop and SRAM | inside the flat figure | 567.1 ps latest at SS (mean 520.6; 434.2 TT, 363.5 FF) | flat timing check |
+| Skew | <= 120 ps | | 102.6 ps at SS, SRAMs and slice flops included | flat timing check |
+| Port budgets | 275 ps primitives, 345 ps depth updates and coverage, 560 ps AHB-Lite | the slice's own budgets (`doc/flow.rst`) | as specified, counted from the mean arrival (490.4 ps at SS); port registers within 27.0 ps of it (5% allowed) | sign-off `sdc`, `constrained`, `clocks` |
+| SLVT share | <= 28% of cells at each level | 12.2% | 16.0% | flat timing check |
 | Static IR drop at SS | 3% per rail, shared as 0.75% slice and 2.25% top | 0.35% (VSS), 0.32% (VDD) | 1.67% (VDD), 1.41% (VSS), fed at the assumed 40 um bumps | sign-off `ir` |
 | Slice utilization | 62% | outline from 62%; 69.4% in the final layout | | floorplan check |
 | Channels between slices | <= 12 um | | 4.32 um between columns, 9.6 um between rows | floorplan check |
@@ -30,16 +65,16 @@ The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the 
 | Macros | 24 SRAMs, eight slice instances | | 8 slices, 8 x 256x256 and 16 x 256x128 SRAMs where planned | floorplan check, sign-off `macros` |
 | Pixel tests per cycle | 256 peak; at least 230 on the workload | | 255.9 on the workload run | sign-off `bench` |
 | Queue read to coverage port | <= 8 cycles | | 6 in every bench run | the bench's `queue_latency` check, in sign-off `bench` and `gatesim` |
-| Register file | four read ports, one write port, written data readable next cycle; every port reported at SS and FF | setup +59.1 ps at SS, hold +16.9 ps at FF, least of all ports | | `make slice-prf-ports` (`runs/signoff/prf_ports_036.txt`) |
-| Cells | about 300,000 placed; estimates 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 29,916 final | 54,046 synthesized, 86,373 final; 325,701 final in all | sign-off `size`; flow reports |
+| Register file | four read ports, one write port, written data readable next cycle; every port reported at SS and FF | setup +59.1 ps at SS, hold +16.9 ps at FF, least of all ports | | `make slice-prf-ports` (`runs/signoff/prf_ports_038.txt`) |
+| Cells | about 300,000 placed; estimates 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 29,916 final | 54,046 synthesized, 75,238 final (6,388 of them hold cells); 314,566 final in all | sign-off `size`; flow reports; `make top-hold-record` |
 | Full scan and clock gating | both levels | 4 chains of 1,626 to 1,627 flip-flops | 13 own chains of 48 to 1,188; 45 chains at the ports | floorplan check, scan shift check |
 | Scan chain length | at most 1,700 flip-flops, the top's own shorter than the slice's longest | 1,627 | 1,188 | floorplan check |
-| Spare cells | about 1% of the cell area, spread, fixed, tied, outputs open | 30 groups, 0.94%, every cell within 10.7 um | 84 groups, 1.01%, every cell outside the trunk corridor within 34.0 um | floorplan check |
-| Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.6% | sign-off `coverage` (items in its report of run 036; the excerpt shows the check's PASS) |
-| Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl` | equivalence check; sign-off |
+| Spare cells | about 1% of the cell area, spread, fixed, tied, outputs open | 30 groups, 0.94%, every cell within 10.7 um | 84 groups, 1.08%, every cell outside the trunk corridor within 34.0 um | floorplan check |
+| Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.6% | sign-off `coverage` (items in its report of run 038; the excerpt shows the check's PASS) |
+| Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl`; `rtl`'s report rests 2 of 52,254 compare points on 20,000 random cycles (`u_front.u_tile_test.first_pass[0]` and `[1]`), so its part is not a full proof | equivalence check; sign-off |
 | Hand-off | GDS, LEF, SS and FF models, register file port report | in `build/handoff/rast_slice` | in `build/handoff/rast_top`, with TT models and pin summaries | `make handoff`, manifest |
 
-**Closed:** the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes.
+**Closed:** the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes; release 1.1's three bounds (hold cells, final top cells, top power), with the record of release 1.0's hold cells that led to the change.
 
 **Open:** nothing is listed in `signoff/pending`. These limits stand and are written down where they apply:
 
@@ -48,6 +83,8 @@ The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the 
 - The kit has no LVS deck and no antenna rules: sign-off traced the GDS's wires to the cells' pins and extracted no device, and no antenna check ran.
 - Each sign-off mutant check passes with one survivor that no port shows (`doc/testbench.rst`, Surviving mutants).
 - No ATPG pattern set is made; the scan shift check flushes every chain.
+- The top's setup slack at sign-off fell from +13.4 ps in release 1.0 to +4.1 ps (`depth_valid` into `u_back.u_depth.update_idle`), through a delay cell that the ECO put on that port path for hold; the flow's own timing read the path at +17.9 ps, 13.8 ps better than sign-off.
+- The ECO's hold margin of 12 ps rests on one measured difference between the flow's extraction and sign-off's (7.4 ps on a scan hop into a strip register, run 037c). A layout whose clock tree changes may differ by more; sign-off's `slack` check, not the flow, decides.
 - Up to run 034 the top's sign-off fed its grid over the whole length of every M9 strap (0.90% VDD, 0.80% VSS in run 034), which understated the drop; since run 035 it feeds the grid at the bumps that the floorplan assumes.
 
 ## Release contents and rebuild
@@ -58,7 +95,7 @@ The release is the commit above; nothing built is committed. From a clean clone:
                      # the sign-off command on both levels with --release, then the own checks
     make handoff     # only the hand-off set, from what the build holds (building what is missing)
 
-`make handoff` writes, for each level, into `build/handoff/rast_top` and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Run 036 took 72 minutes at 8 threads on this machine's 15 cores, with an empty `build/`. `doc/integration.rst` says how each view was made and which of them this repository reads.
+`make handoff` writes, for each level, into `build/handoff/rast_top` and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Run 038 took 66 minutes at 8 threads on this machine's 15 cores, with an empty `build/`. `doc/integration.rst` says how each view was made and which of them this repository reads.
 
 ## Layout of the repository
 

@@ -156,7 +156,7 @@ The top's ECO stage (``flow/rast_top/eco.tcl``) works the same way, with three a
 Hold at the top (since run 037). Every repair of the top, after the clock tree, at global route and in the ECO, repairs
 setup first and then hold, and hold repair pads only the ends that miss the margin, and only up to it (the settings are
 in ``tools/layout_settings.tcl``). For the hold pass alone the kit's delay cells HB1xp67 to HB4xp67 in LVT are allowed,
-so that an SRAM input that needs 25 to 30 ps takes one delay cell. Until release 1.0 the router's hold repair also kept
+so that an SRAM input that needs 24 to 31 ps takes one delay cell. Until release 1.0 the router's hold repair also kept
 slack in hand: every one of the final top's 16,682 hold cells left at least 10 ps of hold slack at FF, and the paths
 inside one clock group met hold without any (``runs/037_hold_record.rst``, recorded by ``make top-hold-record``). The
 ECO repairs hold to 12 ps (``ECO_HOLD_MARGIN``), since sign-off reads the strip and SRAM branches of the tree later than

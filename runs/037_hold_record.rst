@@ -86,7 +86,7 @@ Cells     Launch              Capture             Skew    Need    Path    Hold  
   for the same-group stages, about 3,000 cells.
 - Into the queue SRAMs the need is real: the SRAM's hold of 50 ps and the uncertainty of 8 ps, with the SRAM clocked
   about 20 ps after its registers once the credit is taken, against a path of 52 ps (``buffer_head``'s clock to output,
-  the write data multiplexer and the wire). That is 25 to 30 ps of padding, which the repair gave as 53 to 60 ps.
+  the write data multiplexer and the wire). That is 24 to 31 ps of padding by group (need less path), which the repair gave as 50 to 60 ps.
 - From the west groups into the strips the capture is later by design: ``STRIP_CLOCK_DELAY`` sets the strips' target
   45 ps later at SS, 30 ps at FF in the final layout. Those stages need 11 to 17 ps and got about 50.
 
@@ -127,7 +127,7 @@ What follows from it
 
 1. Hold repair pads only the ends that miss the margin, and only to the margin (set in ``tools/layout_settings.tcl``,
    for the flow's repair calls and the ECO's). This is the cause of most cells.
-2. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67 (LVT), for the SRAM inputs' 25 to 30 ps: one delay
+2. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67 (LVT), for the SRAM inputs' 24 to 31 ps: one delay
    cell where two or three buffers stood. They stay barred in every other repair.
 3. The cross-group stages (the strips' later target, the SRAMs' 20 ps) are left as they are. Their need, 11 to 30 ps a
    path on about 4,000 paths, is what remains once 1 and 2 are in; the strips' delay and the SRAMs' advance were set by

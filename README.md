@@ -36,7 +36,7 @@ The hold cell and cell counts come from `make top-hold-record` (`runs/hold/relea
 
 What changed, in `tools/layout_settings.tcl`, `flow/rast_top/eco.tcl` and `flow/rast_top/config.mk` (run record `runs/037_hold_record.rst`):
 
-- A record of release 1.0's top (`make top-hold-record`, `flow/common/hold_record.tcl` and `.py`) found every one of its 16,682 hold cells leaving at least 10 ps of hold slack at FF, the stages inside one clock group meeting hold with no hold cell at all, and the SRAM inputs needing 25 to 30 ps but getting 53 to 60. The router's hold repair kept that slack in hand by default. Every repair of the top now repairs setup first and then hold, and hold only at the ends that miss the margin, only up to it.
+- A record of release 1.0's top (`make top-hold-record`, `flow/common/hold_record.tcl` and `.py`) found every one of its 16,682 hold cells leaving at least 10 ps of hold slack at FF, the stages inside one clock group meeting hold with no hold cell at all, and the queue SRAM inputs needing 24 to 31 ps (by clock group, on average) but getting 50 to 60. The router's hold repair kept that slack in hand by default. Every repair of the top now repairs setup first and then hold, and hold only at the ends that miss the margin, only up to it.
 - The hold pass alone may use the kit's delay cells HB1xp67 to HB4xp67 (LVT); one delay cell now pads an SRAM input where two to four buffers stood. Every other repair still bars them, and all other `xp` cells stay barred.
 - The ECO repairs hold to 12 ps (`ECO_HOLD_MARGIN`), because sign-off reads the strip and SRAM branches of the clock tree later than the flow's extraction; it takes up to three rounds of repair and routing where an end is under 5 ps once routed.
 - Not changed: the clock groups' targets, the SRAMs' clock advance, the scan walk, the port registers and the broadcast buses' buffering. Setup at sign-off is now +4.1 ps on `depth_valid` into a strip register, through a delay cell that the ECO put in for hold (50 ps at SS).

@@ -109,3 +109,6 @@ its share of the IR drop) are estimates. Each mutant check passes with one survi
 Sign-off's ``rtl`` check rests 2 of 52,254 compare points on 20,000 random cycles (``u_front.u_tile_test.first_pass[0]``
 and ``[1]``). The top's setup margin at sign-off is thinner than release 1.0's (+4.1 against +13.4 ps), on a port path
 that carries a delay cell for hold.
+
+The CI test (``.ci/run`` with an empty HOME, in a clean clone of commit 600e1e3 with no lock beside it) exited with 0 in
+31 minutes (1,858 s); the commits after 600e1e3 change documents and run records only.

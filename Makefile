@@ -463,3 +463,4 @@ xstate:
 FORCE:
 
 include checks/ci.mk
+include eco/eco.mk

@@ -18,3 +18,52 @@ $(ECO_SRC)/rast_top.json: $(ECO)/source.sha
 	cp -r rtl tb tests designs $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
 	python3 eco/design_json.py $(ECO_SRC)/designs/rast_top.json $(ECO_SRC) $@
+
+# synthesis of the patched copy, as release 1.1's top was synthesized
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/rast_top.json"))["files"]))' 2>/dev/null)
+ECO_SYNTH = $(ECO)/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/rast_top.v
+
+$(ECO_SYNTH)/inputs.sha: $(ECO_SRC)/rast_top.json FORCE
+	$(call stamp,$(ECO_RTL) constraints/rast_top.func.sdc tools/synth.tcl,$(SS_LIBERTY) $(MEMORY_LIBERTY) $(KIT_LEF))
+
+$(ECO_SYNTH)/rast_top.v: $(ECO_SYNTH)/inputs.sha
+	rm -f $@
+	SYNTH_TOP=rast_top SYNTH_RTL='$(ECO_RTL)' SYNTH_BLACKBOXES=rast_slice SYNTH_SDC=constraints/rast_top.func.sdc \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_LIBERTY='$(SS_LIBERTY) $(MEMORY_LIBERTY)' SYNTH_LEF='$(KIT_LEF)' \
+	$(call synthesize,$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	cat $(ECO_SYNTH)/counts.rpt
+
+# metal-only change of release 1.1's final top: spare cells reconnected as eco/release_1.2.connections lists,
+# only the touched nets routed again, then the stock final report, netlist, parasitics and GDS
+ECO_ORFS_DIR = $(ECO)/orfs
+ECO_RESULTS = $(ECO_ORFS_DIR)/results/asap7/rast_top/eco
+ECO_FINAL = $(ECO)/final
+ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(ECO_ORFS_DIR) FLOW_VARIANT=eco
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL)/rast_top.gds
+
+$(ECO)/layout.sha: $(TOP_FINAL)/rast_top.gds FORCE
+	$(call stamp,$(TOP_FINAL)/rast_top.odb $(TOP_FINAL)/rast_top.sdc eco/release_1.2.connections flow/rast_top_eco/metal_eco.tcl $(TOP_FLOW_FILES),$(ECO_ORFS))
+
+$(ECO_FINAL)/rast_top.gds: $(ECO)/layout.sha
+	rm -rf $(ECO_RESULTS) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(TOP_FINAL)/rast_top.odb $(ECO_RESULTS)/5_route.odb
+	cp $(TOP_FINAL)/rast_top.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top_eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+	ECO_CONNECTIONS=$(CURDIR)/eco/release_1.2.connections > $(ECO)/layout.log 2>&1 || { tail -30 $(ECO)/layout.log; exit 1; }
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO)/final.log 2>&1 || { tail -30 $(ECO)/final.log; exit 1; }
+	for kind in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/rast_top.$$kind; done
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# the registers that the change alters, and the nets of release 1.1's synthesized top that can take it
+.PHONY: eco-cone
+eco-cone: $(ECO_SYNTH)/rast_top.v $(TOP_SYNTH)/rast_top.v
+	mkdir -p $(ECO)/cone
+	EQUIV_LIBERTY='$(SS_LIBERTY) $(MEMORY_LIBERTY)' EQUIV_RTL='$(ECO_RTL)' SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_CPUS=$(EQUIV_CPUS) bash tools/eco_cone.sh $(ECO)/cone $(TOP_SYNTH)/rast_top.v $(ECO_SYNTH)/rast_top.v > $(ECO)/cone/record.txt; \
+	status=$$?; cat $(ECO)/cone/record.txt; exit $$status

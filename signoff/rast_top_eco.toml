@@ -20,12 +20,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# twice the nets whose connections the change makes or alters (eco/cone.rst)
+# twice the ten nets whose connections the change makes or alters (Release 1.2 change plan, Nets whose connections change)
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 20
 
-# the change adds four gates to the AHB slave, so the top's power at SS on the workload stays at or under release 1.0's 287.45 mW
+# the change puts three spare gates to use to the AHB slave, so the top's power at SS on the workload stays at or under release 1.0's 287.45 mW
 [[goal]]
 figure = "power_mw"
 max = 287.45
@@ -36,7 +36,7 @@ def = "build/eco/final/rast_top.def"
 gds = "build/eco/final/rast_top.gds"
 
 [frozen]
-start = "build/top/final/rast_top.odb"
+start = "build/top/final/rast_top.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "V1", "V2"]
 reason = "the spare gates' pins are on M1, and the short connections to them from the slave's address and size nets need M2 and M3"

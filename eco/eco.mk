@@ -43,11 +43,15 @@ ECO_RESULTS = $(ECO_ORFS_DIR)/results/asap7/rast_top/eco
 ECO_FINAL = $(ECO)/final
 ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(ECO_ORFS_DIR) FLOW_VARIANT=eco
 
+# The connections are 11 um at most. Routed up to M4, one of them moved a wire of ahb_hrdata[15] on M3 to M5;
+# held to M2 and M3 they change those layers, M1 and their vias, and no other net.
+ECO_SIGNAL_LAYERS = M2-M3
+
 .PHONY: eco-layout
 eco-layout: $(ECO_FINAL)/rast_top.gds
 
 $(ECO)/layout.sha: $(TOP_FINAL)/rast_top.gds FORCE
-	$(call stamp,$(TOP_FINAL)/rast_top.odb $(TOP_FINAL)/rast_top.sdc eco/release_1.2.connections flow/rast_top_eco/metal_eco.tcl $(TOP_FLOW_FILES),$(ECO_ORFS))
+	$(call stamp,$(TOP_FINAL)/rast_top.odb $(TOP_FINAL)/rast_top.sdc eco/release_1.2.connections flow/rast_top_eco/metal_eco.tcl $(TOP_FLOW_FILES),$(ECO_ORFS) $(ECO_SIGNAL_LAYERS))
 
 $(ECO_FINAL)/rast_top.gds: $(ECO)/layout.sha
 	rm -rf $(ECO_RESULTS) $(ECO_FINAL)
@@ -55,7 +59,7 @@ $(ECO_FINAL)/rast_top.gds: $(ECO)/layout.sha
 	cp $(TOP_FINAL)/rast_top.odb $(ECO_RESULTS)/5_route.odb
 	cp $(TOP_FINAL)/rast_top.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top_eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
-	ECO_CONNECTIONS=$(CURDIR)/eco/release_1.2.connections > $(ECO)/layout.log 2>&1 || { tail -30 $(ECO)/layout.log; exit 1; }
+	ECO_CONNECTIONS=$(CURDIR)/eco/release_1.2.connections ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) > $(ECO)/layout.log 2>&1 || { tail -30 $(ECO)/layout.log; exit 1; }
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO)/final.log 2>&1 || { tail -30 $(ECO)/final.log; exit 1; }
 	for kind in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/rast_top.$$kind; done
 	cp $(ECO_RESULTS)/6_final.gds $@

@@ -38,8 +38,8 @@ gds = "build/eco/final/rast_top.gds"
 [frozen]
 start = "build/top/final/rast_top.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "V1", "V2"]
-reason = "the spare gates' pins are on M1, and the short connections to them from the slave's address and size nets need M2 and M3"
+layers = ["M1", "V1", "M2", "V2", "M3"]
+reason = "the spare gates' pins are on M1 and are reached through V1; the connections, 11 um at most, are routed on M2 and M3 alone"
 
 [[mode]]
 name = "func"

@@ -9,12 +9,17 @@ TOP_CHECK_LEFS = $(CHECK_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(KIT_LEF_DIR
 SIGNOFF_JOBS ?= 8
 
 
-.PHONY: test signoff function-slice function-top layout-slice layout-top route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
+.PHONY: test signoff function-slice function-top function-eco layout-slice layout-top layout-eco route-drc-eco route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
 
-test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift
+test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
+	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check
 
 function-top:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
+
+# release 1.2's function: the patched copy's RTL, bench and model
+function-eco: eco-source
+	signoff run signoff/rast_top_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco_function
 
 function-slice:
 	signoff run signoff/rast_slice.toml --only lock,design,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
@@ -27,6 +32,10 @@ layout-slice: slice-final
 layout-top: top-final
 	signoff run signoff/rast_top.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_layout
 
+# release 1.2's layout stage, judged on what it may change and on its wires and slack
+layout-eco: eco-layout eco-synth
+	signoff run signoff/rast_top_eco.toml --only frozen,placement,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco_layout
+
 # the router's own DRC count after the last detailed route of each level
 SLICE_ROUTE_DRC = $(BUILD)/slice/orfs/reports/asap7/rast_slice/base/5_eco_drc.rpt
 TOP_ROUTE_DRC = $(BUILD)/top/orfs/reports/asap7/rast_top/base/5_eco_drc.rpt
@@ -37,6 +46,11 @@ route-drc-slice: slice-final
 route-drc-top: top-final
 	python3 checks/route_drc.py $(TOP_ROUTE_DRC) > $(BUILD)/top/route_drc.log 2>&1; \
 	status=$$?; cat $(BUILD)/top/route_drc.log; python3 checks/pending_filter.py route_drc_top $$status $(BUILD)/top/route_drc.log
+
+ECO_ROUTE_DRC = $(BUILD)/eco/orfs/reports/asap7/rast_top/eco/6_eco_drc.rpt
+route-drc-eco: eco-layout
+	python3 checks/route_drc.py $(ECO_ROUTE_DRC) > $(BUILD)/eco/route_drc.log 2>&1; \
+	status=$$?; cat $(BUILD)/eco/route_drc.log; python3 checks/pending_filter.py route_drc_eco $$status $(BUILD)/eco/route_drc.log
 
 # the top's equivalence, held to signoff/pending like the other own checks
 equiv-check-top: top-final
@@ -68,13 +82,15 @@ floorplan-check-top: top-final
 flat-timing:
 	checks/run_flat_timing.sh $(CHECKS)/flat
 
-# every level from its sources, the whole sign-off of each with the release bars, then the own checks;
-# every step runs, and the target fails if any of them did
-signoff: slice-final slice-views slice-prf-ports top-final top-views handoff
+# every level from its sources, release 1.1's top and release 1.2's metal-only change of it, the whole sign-off of
+# each with the release bars, then the own checks; every step runs, and the target fails if any of them did
+signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff
 	status=0; \
 	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing; do \
+	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing \
+	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

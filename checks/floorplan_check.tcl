@@ -337,6 +337,28 @@ foreach inst [$block getInsts] {
     lappend logic_cells $inst
   }
 }
+# spares that a metal-only change put to use, from its connection list (instance pin net-before net-after)
+set in_use [dict create]
+if {[info exists ::env(SPARES_IN_USE)] && $::env(SPARES_IN_USE) ne ""} {
+  set source [open $::env(SPARES_IN_USE)]
+  while {[gets $source line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 4} {
+      error "cannot read '$line' in $::env(SPARES_IN_USE)"
+    }
+    lassign $line name pin before after
+    if {[string match spare_* $name]} {
+      dict set in_use $name $pin $after
+    }
+  }
+  close $source
+  if {![dict size $in_use]} {
+    error "$::env(SPARES_IN_USE) puts no spare cell to use"
+  }
+}
+set miswired {}
+
 set spare_area 0.0
 set incomplete {}
 set loose {}
@@ -355,6 +377,19 @@ foreach index [dict keys $groups] {
     set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
     if {![$inst isFixed]} {
       lappend loose [$inst getName]
+    }
+    if {[dict exists $in_use [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        set expected [expr {[dict exists $in_use [$inst getName] $pin] ? [dict get $in_use [$inst getName] $pin] : "-"}]
+        if {$net_name ne $expected || ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+          lappend miswired "[$inst getName]/$pin"
+        }
+      }
+      continue
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -383,7 +418,17 @@ set share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0}]
 verdict [expr {$group_count > 0 && [llength $incomplete] == 0}] "$group_count spare groups of [llength [dict values $group_mix]] cell kinds, [expr {[llength $incomplete] ? "incomplete: [lrange $incomplete 0 4]" : "each complete"}]"
 verdict [expr {$share >= 0.8 && $share <= 1.5}] [format "spare cells %.1f um2, %.2f%% of %.1f um2 of other standard cells (0.8 to 1.5%%)" $spare_area $share $logic_area]
 verdict [expr {$group_count > 0 && [llength $loose] == 0}] "spare cells fixed[expr {[llength $loose] ? ", not: [lrange $loose 0 4]" : ""}]"
-verdict [expr {$group_count > 0 && [llength $wired] == 0}] "spare inputs on their group's tie cell, outputs open[expr {[llength $wired] ? ", not: [lrange [lsort -unique $wired] 0 4]" : ""}]"
+verdict [expr {$group_count > 0 && [llength $wired] == 0}] "spare inputs on their group's tie cell, outputs open[expr {[dict size $in_use] ? " ([dict size $in_use] in use left out)" : ""}][expr {[llength $wired] ? ", not: [lrange [lsort -unique $wired] 0 4]" : ""}]"
+if {[dict size $in_use]} {
+  set found [lmap name [dict keys $in_use] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  verdict [expr {[llength $miswired] == 0 && [llength $found] == 0}] "spares in use on the nets that the change lists: [lsort [dict keys $in_use]][expr {[llength $miswired] ? ", not: [lrange $miswired 0 4]" : ""}][expr {[llength $found] ? ", missing: $found" : ""}]"
+  foreach index [lsort -integer [dict keys $groups]] {
+    set used [llength [lmap inst [dict get $groups $index] {expr {[dict exists $in_use [$inst getName]] ? 1 : [continue]}}]]
+    if {$used} {
+      puts "note group spare_$index: $used cells in use, [expr {[llength [dict get $groups $index]] - $used - 1}] unused and its tie cell"
+    }
+  }
+}
 
 # keep-outs: the halo that the rows leave around each macro, and soft blockages without a density cap
 set halo [expr {round([expr {[catch {config_value MACRO_ROWS_HALO_X} value] ? 0 : $value}] * $dbu)}]

@@ -15,11 +15,11 @@ verdict() {
   exit $?
 }
 
-# rtl, with each FILE given in place of the RTL file of its name
-python3 - "$out/files.f" "$@" <<'PY' || verdict "fail: file list"
+# rtl of XSTATE_DESIGN, with each FILE given in place of the RTL file of its name
+python3 - "$out/files.f" "${XSTATE_DESIGN:-designs/rast_top.json}" "$@" <<'PY' || verdict "fail: file list"
 import json, os, sys
-replace = {os.path.basename(f): f for f in sys.argv[2:]}
-files = json.load(open("designs/rast_top.json"))["files"]
+replace = {os.path.basename(f): f for f in sys.argv[3:]}
+files = json.load(open(sys.argv[2]))["files"]
 for f in replace:
     if f not in map(os.path.basename, files):
         sys.exit("no RTL file named %s" % f)

@@ -202,7 +202,7 @@ Every run ends with the queue read latency check, named after the run (``workloa
      - As for the core reset, with the first access right after both rise.
      - R4, both resets
    * - ``+test=ahb``
-     - Every register, 18 ERROR cases (size, alignment, unmapped, read-only, as single transfers), IDLE and BUSY transfers, a second slave's transfer with 3 wait states, pipelined transfers, accesses with the core in reset, CLEAR.
+     - Every register, 18 ERROR cases (size, alignment, unmapped, read-only, as single transfers, among them a byte and a halfword read of STATUS, which releases 1.0 and 1.1 refuse), IDLE and BUSY transfers, a second slave's transfer with 3 wait states, pipelined transfers, accesses with the core in reset, CLEAR.
      - Reset values, read data, two-cycle ERROR form, zero-wait OKAY, no effect of refused transfers, write data from the data phase, wait states.
      - Interface, AHB-Lite registers
    * - ``+test=edges``
@@ -490,6 +490,186 @@ Each level's sign-off mutant check passes with one survivor, and no test at the 
    * - ``rast_slice``
      - 19: bit 2 of ``tile_y`` in ``u_pipe_left`` inverted at the register's output (``rast_fine_pipe``)
      - The inverted bit also feeds the register's own hold path, so the register toggles that bit in every cycle without a load, and the coverage fields, which read it inverted two cycles after the load, see it restored. Only a tile that follows the previous one within two cycles would show it, and the slice is given at least 16 cycles between tiles of one view. A bench that broke that rule would test no legal case.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the AHB-Lite slave. Releases 1.0 and 1.1 refuse every transfer whose ``ahb_hsize`` is not word (2) with the two-cycle ERROR response, and the frozen bench expects that in its ``ahb`` run. Release 1.2 takes a byte read at any offset, and a halfword read with ``ahb_haddr[0]`` at 0, as a word read of the register that ``ahb_haddr[7:2]`` selects. The whole register is returned on ``ahb_hrdata[31:0]`` with each byte on its own lane (little-endian), and the master takes the lanes that it asked for. Two narrow reads of one counter are two accesses and may see different counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - Read, byte, any ``ahb_haddr[1:0]``
+     - ERROR
+     - Word read of the register
+   * - Read, halfword, ``ahb_haddr[0]`` 0
+     - ERROR
+     - Word read of the register
+   * - Read, halfword, ``ahb_haddr[0]`` 1
+     - ERROR
+     - ERROR
+   * - Read, word
+     - Word read, ERROR when ``ahb_haddr[1:0]`` is not zero
+     - Unchanged
+   * - Write, byte or halfword
+     - ERROR
+     - ERROR
+   * - ``ahb_hsize`` 3 to 7
+     - ERROR
+     - ERROR
+
+An unmapped address, a write to a read-only register and any access while the core is in reset still get ERROR, whatever the size.
+
+Where the change is kept
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/``, ``tests/`` and ``designs/`` stay as released. The change is one patch, ``eco/release_1.2.patch``, which applies with ``patch -p1`` from the project root. It holds the slave's hunk in ``rtl/rast_ahb_slave.sv``, the bench and model changes described here, the new case file ``tests/cases/rast_ahb_cases.sv`` and a design description whose bench file list takes the case file after ``tests/cases/rast_edge_cases.sv``. ``make eco-source`` copies the four folders to ``build/eco/src``, applies the patch there and writes ``build/eco/src/rast_top.json`` with every path moved into the copy (``eco/design_json.py``). ``signoff/rast_top_eco.toml`` reads that copy, so the bench of the change runs with::
+
+   make eco-source
+   signoff run signoff/rast_top_eco.toml --only design,bench
+
+Bench changes
+~~~~~~~~~~~~~
+
+The runs stay the same twelve, because sign-off's design check allows no more than twelve. The new tests are parts of the ``ahb``, ``workload``, ``core_reset`` and ``fabric_reset`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``tb/rast_model.sv``
+     - The slave's rules as functions of ``rast_model_pkg``: ``ahb_refused`` (ERROR by direction, size, address and core reset), ``ahb_lanes`` (the byte lanes that a transfer takes) and ``ahb_lanes_within`` (whether read data shows on its lanes some value of a range, for counters that move during a read).
+   * - ``tests/cases/rast_ahb_cases.sv``
+     - Package ``rast_ahb_cases_pkg``: the five register words, nine unmapped words (0x14, 0x18 and 0x1C above PRIMITIVES, 0x20, 0x44, 0x88, 0xAC and 0xD0, which are register words with bits 7:5 not zero, and 0xFC), the six narrow reads of a word (byte lanes 0 to 3, halfwords 0 and 2), and the rows of the table above.
+   * - ``tb/rast_tb.sv``
+     - The parts below. The byte and halfword reads of STATUS that the frozen bench expects to fail are now reads with their lanes checked, and a halfword read at 0x05 joins the single ERROR cases.
+
+A transfer that the model refuses must get the two-cycle ERROR response, and any other must get OKAY. A refused write carries 0x03030303, CLEAR and COUNTERS on every lane, so that one taken by mistake starts a clear or zeroes the counters, which ``ahb.errors_without_effect`` and the counter checks would see. Lanes are compared with the register's value read by word reads, which is itself checked against the model (``register_values``). A check named ``narrow_whole_word`` also requires the lanes that the master did not ask for to hold the rest of the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Part
+     - Checks
+   * - ``+test=ahb``
+     - Single byte reads of STATUS and of byte 1 of GROUPS_LEFT, a single halfword read of PRIMITIVES. Then every size 0 to 7 in both directions at every byte offset, back to back, on the five registers (320 transfers) and on the nine unmapped words (576 transfers). The 320 again with ``rst_n`` low.
+     - ``ahb.read_byte_status``, ``ahb.read_half_primitives``, ``ahb.read_byte_groups_left_1``, ``ahb.error_read_half_odd``. One check per table row on the registers (``ahb.table.read_byte`` to ``ahb.table.size_3_to_7``), outside the map (``ahb.table_unmapped.*``) and in core reset (``ahb.table_core_reset.*``), each with the response and lanes of every transfer. ``ahb.table.narrow_whole_word`` as well.
+   * - ``+test=workload``
+     - During the 1,500 warm-up cycles, sweeps of GROUPS_LEFT, GROUPS_RIGHT and PRIMITIVES in turn, each a word read, the six narrow reads and a word read back to back. After the drain, the six narrow reads of each register at counts of three bytes (GROUPS_LEFT 0x179E0).
+     - ``workload.narrow_moving`` requires every narrow read to be OKAY with lanes that show some count from the first word read to the second, the word reads to lie within the model's counts, and the counter to move in at least one sweep. ``workload.narrow.read_byte``, ``.read_half`` and ``.narrow_whole_word`` check the still registers.
+   * - ``+test=core_reset``
+     - The register read that the core reset cuts is a narrow read at odd k (byte 1, byte 3, halfword 2, halfword 0). With ``rst_n`` held low, the six narrow reads of each register.
+     - ``core_reset.access_K`` as before. ``core_reset.narrow_in_reset.read_byte`` and ``.read_half`` require ERROR for all 30.
+   * - ``+test=fabric_reset``
+     - After the existing parts, ten resets of ``hresetn`` at the minimum length, each followed in the first ``hclk`` cycle by one transfer: the six narrow reads of PRIMITIVES, halfword reads at 0x11 and 0x13, and a byte and a halfword write of CONTROL.
+     - ``fabric_reset.first_read_size_S_at_A`` and ``first_write_size_S_at_A`` require OKAY with the lanes of a count within the model's, or ERROR where the model refuses.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rast_top_eco.toml --only design,bench`` passes design and bench with all twelve runs ending in ``BENCH PASS`` on the patched RTL. The same bench on the frozen slave (the patch without its RTL hunk, on a copy with its own design description) fails three runs, so the tests see the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frozen slave
+     - Release 1.2 slave
+     - Verilator time (s)
+     - Simulated time (us)
+   * - ``ahb``
+     - fail, ``ahb.read_byte_status`` first
+     - pass
+     - 0.15
+     - 4
+   * - ``workload``
+     - fail, ``workload.narrow_moving`` first
+     - pass
+     - 0.41
+     - 9
+   * - ``fabric_reset``
+     - fail, ``fabric_reset.first_read_size_0_at_10`` first
+     - pass
+     - 0.12
+     - 2
+   * - ``core_reset``
+     - pass
+     - pass
+     - 0.17
+     - 3
+
+On the frozen slave ``workload`` ends with::
+
+   MISS t=1235.648 ns cycle 1791: check workload.narrow_moving failed: 192 of 192 narrow reads miss, first read size 0 at 08: ERROR, lanes 000000ff, word reads 00000000 and 00000080
+   MISS t=8966.898 ns cycle 12996: check workload.narrow.read_byte failed: 20 of 20 transfers differ from the model, first read size 0 at 00: ERROR, model OKAY
+   MISS t=8966.898 ns cycle 12996: check workload.narrow.read_half failed: 10 of 10 transfers differ from the model, first read size 1 at 00: ERROR, model OKAY
+   summary: 9 checks, 86 primitives, 0 updates, 150114 groups, 0 clears, 1 core resets, 3 misses
+   BENCH FAIL
+
+``core_reset`` passes on both, because a narrow read in core reset gets ERROR in every release. The rows of the table that did not change (odd halfwords, misaligned words, writes, sizes 3 to 7, and every unmapped row) also pass on both. The ``workload`` rate reads 255.8 instead of 255.9, because its window now starts when the last sweep of the warm-up ends, not at cycle 1,500.
+
+``signoff run signoff/rast_top_eco.toml --only mutants,coverage`` passes. The draw catches 30 of 30 mutants over all modules (one more proved equivalent and one set aside) and 19 of 20 in control logic. The survivor is mutant 94 in ``rast_regs``, the one that release 1.1 leaves (Surviving mutants, above). Only two drawn mutants fall in ``rast_ahb_slave``, a state bit and a synchroniser bit, and none in the changed decode. The decode was therefore also mutated by hand in a copy of the patched slave, with a plusarg choosing the mutant, and the four changed runs were repeated on each. Every mutant fails at least one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing runs
+     - First failing check
+   * - Byte writes taken
+     - ``ahb``, ``fabric_reset``
+     - ``ahb.error_write_byte_clear``
+   * - Halfword writes taken
+     - ``ahb``, ``fabric_reset``
+     - ``ahb.error_write_half_counters``
+   * - Odd halfword reads taken
+     - ``ahb``, ``fabric_reset``
+     - ``ahb.error_read_half_odd``
+   * - Size 4 taken as a byte
+     - ``ahb``
+     - ``ahb.table.size_3_to_7``
+   * - Sizes 3, 5 and 7 taken as halfwords
+     - ``ahb``
+     - ``ahb.error_read_double``
+   * - Halfword alignment taken from bit 1
+     - ``ahb``, ``fabric_reset``, ``workload``
+     - ``ahb.error_read_half_odd``
+   * - Misaligned word reads taken
+     - ``ahb``
+     - ``ahb.error_misaligned_01``
+   * - Byte reads refused
+     - ``ahb``, ``fabric_reset``, ``workload``
+     - ``ahb.read_byte_status``
+   * - Halfword reads refused
+     - ``ahb``, ``fabric_reset``, ``workload``
+     - ``ahb.read_half_primitives``
+   * - Byte reads taken at offset 0 alone
+     - ``ahb``, ``fabric_reset``, ``workload``
+     - ``ahb.read_byte_groups_left_1``
+   * - Halfword reads taken at offset 0 alone
+     - ``ahb``, ``fabric_reset``, ``workload``
+     - ``ahb.table.read_half``
+   * - Byte reads at offset 3 refused
+     - ``ahb``, ``fabric_reset``, ``workload``
+     - ``ahb.table.read_byte``
+   * - Address bits 7:5 ignored
+     - ``ahb``
+     - ``ahb.error_unmapped_40``
+   * - Low byte of every read data cleared
+     - all four
+     - ``ahb.reset_value_04``
+
+Coverage reaches 99.6% of the lines (769 of 772) and 99.6% of the branches (272 of 273). The part not reached is the abort branch of the slave's SETUP state (lines 109 to 111 of the patched ``rast_ahb_slave.sv``), which needs the core reset to reach the slave while an access waits in SETUP. The change does not touch it.
+
+What the parts do not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Byte 3 of every register is 0 in every run, since no counter reaches 2^24 in a short run, so lane 3 is compared only as zero. The ``ahb`` run's registers hold small counts (PRIMITIVES 5, GROUPS_LEFT 0x50), and only the ``workload`` run reads lanes 1 and 2 with counts above 255. PRIMITIVES did not move during the ``fabric_reset`` part, so its first-cycle reads are compared with a still count. The ``core_reset`` run now cuts a word read at four of its eight ``hclk`` offsets instead of all eight. Narrow reads are sent only as NONSEQ transfers with ``ahb_hsel`` at 1, never with SEQ. The gate-level runs of sign-off and the four-state simulator were not run on the changed bench. The ``workload`` run gives the activity for power, and its warm-up now carries AHB reads.
 
 Limits of the bench
 -------------------

@@ -71,3 +71,61 @@ eco-cone: $(ECO_SYNTH)/rast_top.v $(TOP_SYNTH)/rast_top.v
 	EQUIV_LIBERTY='$(SS_LIBERTY) $(MEMORY_LIBERTY)' EQUIV_RTL='$(ECO_RTL)' SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_CPUS=$(EQUIV_CPUS) bash tools/eco_cone.sh $(ECO)/cone $(TOP_SYNTH)/rast_top.v $(ECO_SYNTH)/rast_top.v > $(ECO)/cone/record.txt; \
 	status=$$?; cat $(ECO)/cone/record.txt; exit $$status
+
+# the change's views for an integrator: abstract LEF and one timing model a corner, each in a session of its own
+ECO_VIEWS = $(ECO)/views
+ECO_VIEW_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl $(TOP_VIEW_LIBS) \
+	VIEW_ODB=$(CURDIR)/$(ECO_FINAL)/rast_top.odb VIEW_SPEF=$(CURDIR)/$(ECO_FINAL)/rast_top.spef \
+	VIEW_SDC=$(CURDIR)/$(TOP_VIEWS)/rast_top.views.sdc
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/rast_top.lef $(foreach corner,SS TT FF,$(ECO_VIEWS)/rast_top_$(corner).lib)
+
+$(ECO_VIEWS)/rast_top_%.lib: $(ECO_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc $(SLICE_VIEWS)/rast_slice_%.lib flow/common/write_views.tcl
+	mkdir -p $(dir $@)
+	$(ECO_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* CORNERS=$(call view_corner,$*) VIEW_LIB=$(CURDIR)/$@ > $(ECO_VIEWS)/views_$*.log 2>&1 || { tail -30 $(ECO_VIEWS)/views_$*.log; exit 1; }
+
+$(ECO_VIEWS)/rast_top.lef: $(ECO_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc flow/common/write_views.tcl
+	mkdir -p $(dir $@)
+	$(ECO_VIEW_RUN) RUN_LOG_NAME_STEM=views_lef CORNERS=slow VIEW_LEF=$(CURDIR)/$@ > $(ECO_VIEWS)/views_lef.log 2>&1 || { tail -30 $(ECO_VIEWS)/views_lef.log; exit 1; }
+
+# own checks of the change's top: equivalence with the patched RTL, scan shift through every chain, four-state
+# reset of the patched RTL, the floorplan as it stands and flat timing through the slices
+.PHONY: eco-equiv eco-equiv-check eco-scan-shift eco-xstate eco-floorplan-check eco-flat-timing eco-checks
+eco-equiv: $(ECO_SRC)/rast_top.json
+	EQUIV_TOP=rast_top EQUIV_RTL='$(ECO_RTL)' EQUIV_LIBERTY='$(SS_LIBERTY) $(MEMORY_LIBERTY)' EQUIV_BLACKBOXES=rast_slice \
+	EQUIV_CLOCKS='clk hclk' EQUIV_RESETS='rst_n=0 hresetn=0' EQUIV_RESET_CYCLES=1 EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_SYNTH_NETLIST=$(ECO_SYNTH)/rast_top.v EQUIV_OPTIONS='cloned_gates=allow settle_on=two_clocks' \
+	$(call equivalence,$(EQUIV)/eco,$(ECO_FINAL)/rast_top.v)
+
+eco-equiv-check: eco-layout eco-synth
+	$(MAKE) --no-print-directory eco-equiv > $(ECO)/equiv_check.log 2>&1; \
+	status=$$?; grep -E '^equivalence ' $(ECO)/equiv_check.log; \
+	python3 checks/pending_filter.py equiv_eco $$( [ $$status -eq 0 ] && echo 0 || echo 1 ) $(ECO)/equiv_check.log
+
+eco-scan-shift: eco-layout
+	SIM_EXE=$(SIM_EXE) SCAN_MODELS='tests/models/fakeram7_256x256.v tests/models/fakeram_256x128.v' \
+	checks/run_scan_shift.sh rast_top $(CHECKS)/eco $(ECO_FINAL)/rast_top.v $(SLICE_FINAL)/rast_slice.v
+
+eco-xstate: eco-source
+	SIM_EXE=$(SIM_EXE) XSTATE_DESIGN=$(ECO_SRC)/rast_top.json checks/run_xstate.sh $(CHECKS)/eco_xstate
+
+eco-floorplan-check: eco-layout
+	LEVEL=rast_top CONFIG=flow/rast_top/config.mk SLICE_CHECK_LOG=$(BUILD)/slice/floorplan_check.log DEF=$(ECO_FINAL)/rast_top.def LEFS='$(TOP_CHECK_LEFS)' \
+	SPARES_IN_USE=eco/release_1.2.connections \
+	openroad -exit -no_splash -threads 4 checks/floorplan_check.tcl > $(ECO)/floorplan_check.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|note|floorplan check)' $(ECO)/floorplan_check.log; \
+	python3 checks/pending_filter.py floorplan_check_eco $$status $(ECO)/floorplan_check.log
+
+eco-flat-timing:
+	FLAT_TIMING_TOP_NETLIST=$(ECO_FINAL)/rast_top.v FLAT_TIMING_TOP_SPEF=$(ECO_FINAL)/rast_top.spef checks/run_flat_timing.sh $(CHECKS)/eco_flat
+
+eco-checks: eco-floorplan-check eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing
+
+# the flow's timing of the change's top, and release 1.1's ten worst endpoints of each group before and after it
+.PHONY: eco-timing
+eco-timing: eco-layout
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_final \
+	STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_TREE=1 STAGE_PARASITICS=extracted MODE_SDC=$(CURDIR)/constraints/rast_top.func.sdc \
+	TIMING_REPORT=$(CURDIR)/$(ECO)/timing_final > $(ECO)/timing_final.log 2>&1 || { tail -30 $(ECO)/timing_final.log; exit 1; }
+	grep -E "^(slow|fast): setup|^cells " $(ECO)/timing_final.log
+	python3 eco/path_compare.py $(TOP)/timing_final $(ECO)/timing_final 10 1.0 | tee $(ECO)/path_compare.txt

@@ -38,8 +38,8 @@ gds = "build/eco/final/rast_top.gds"
 [frozen]
 start = "build/top/final/rast_top.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3"]
-reason = "the spare gates' pins are on M1 and are reached through V1; the connections, 11 um at most, are routed on M2 and M3 alone"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "the change needs M1, V1, M2, V2 and M3 alone: the spare gates' pins are on M1 and are reached through V1, and the connections, 11 um at most, are routed on M2 and M3, so every layer from V3 up stays as it was, the supply layers M8 and M9 among them"
 
 [[mode]]
 name = "func"

@@ -90,7 +90,7 @@ signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout 
 	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing \
-	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing; do \
+	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing eco-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -175,6 +175,11 @@ The top's own hand-off views (``top-views``) are written the same way from its f
 
 ``slice-prf-ports`` reports, at SS and FF, the worst setup and hold slack of the register file's ports. For each of the four read ports it takes the paths into the port's operand register, that is through its read multiplexer. For the write port it takes the ``prf_*`` inputs into the write register, that register into the entries' data and into their clock gates, and each entry into every read port's operand register, the path on which data written in one cycle is read in the next. In run 034 the least setup slack at SS is 59.1 ps and the least hold slack at FF 16.9 ps, both from the ``prf_*`` inputs into the write register. Of the read ports the least setup slack at SS is 83.8 ps (the left pipe's second evaluator, from its index register) and the least hold slack at FF 26.4 ps. A written entry reaches every read port's operand register with at least 343.4 ps of setup slack at SS (``runs/signoff/prf_ports_034.txt``). ``make signoff`` writes this report with the views.
 
+Metal-only change of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the top in metal alone, as a routed block takes a late functional fix (Release 1.2 change plan). ``make eco-source`` applies ``eco/release_1.2.patch`` to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``designs/`` under ``build/eco/src``, ``eco-synth`` synthesizes the copy as the top was synthesized, and ``eco-cone`` compares that netlist with release 1.1's to find the registers whose next state changes. ``eco-layout`` (``flow/rast_top_eco/metal_eco.tcl``, flow variant ``eco``) then reads release 1.1's final database, which make still builds from the frozen sources, and makes the connections that ``eco/release_1.2.connections`` lists. Each line gives an instance, a pin, the net that the pin must be on in release 1.1 and the net it moves to, and the stage stops on the first difference. The spares and their tie nets are ``dont_touch``, which is lifted for the edit alone. The wires of the touched nets are destroyed and those nets alone are routed again, by an incremental global route and the detailed router, on M2 and M3 only (``ECO_SIGNAL_LAYERS``). On M2 to M4 one new wire pushed a wire of ``ahb_hrdata[15]`` up to M5, and on the flow's layers a touched net went up to M6 (run 039). No cell is added, removed, moved or resized. The stock final report, netlist, SPEF and GDS merge follow, into ``build/eco/final``, and ``eco-views`` writes the LEF and the Liberty models as for release 1.1's top. ``eco-timing`` times the result with the flow's extraction and compares release 1.1's ten worst endpoints before and after (``eco/path_compare.py``). The change is judged by its own sign-off configuration, ``signoff/rast_top_eco.toml``.
+
 .. figure:: images/rast_slice.png
 
    The routed slice of run 029, outer edge at the top, without the supply grid.

@@ -6,7 +6,7 @@ Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um,
 Hand-off set
 ------------
 
-``make handoff`` gathers the set from the build into ``build/handoff/rast_top`` and ``build/handoff/rast_slice``, and writes ``build/handoff/MANIFEST.txt`` with each file's size, SHA-256 and the commit that it was built from, marked clean or with uncommitted changes. ``make signoff`` builds it before the sign-off runs. Nothing of the set is committed; it is rebuilt from the sources.
+``make handoff`` gathers the set from the build into ``build/handoff/rast_top`` and ``build/handoff/rast_slice``, and writes ``build/handoff/MANIFEST.txt`` with each file's size, SHA-256 and the commit that it was built from, marked clean or with uncommitted changes. The top's files are those of release 1.2, the metal-only change of release 1.1's top (``build/eco/final`` and ``build/eco/views``). Release 1.1's own set is gathered beside it into ``build/handoff_release_1.1``, and the manifest of release 1.2 marks each file as ``same`` as the file of that name there or ``changed``. ``make signoff`` builds both before the sign-off runs. Nothing of the set is committed; it is rebuilt from the sources.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +58,16 @@ Hand-off set
      - no consumer in this repository
 
 Each Liberty model was written with its corner alone loaded, so its arcs are that corner's: the clock-to-output of ``cov0_left_valid`` at the smallest load is 622.8 ps in ``rast_top_SS.lib``, 478.6 ps in the TT model and 400.3 ps in the FF model (read from the hand-off models of run 038; release 1.0's were 622.1, 476.9 and 397.9 ps). The models cover the functional mode only.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes what the block does on the AHB-Lite port, in metal alone on release 1.1's routed top. Byte reads at any offset and halfword reads at even offsets, which releases 1.0 and 1.1 refuse with ERROR, now complete as word reads of the addressed register, with every byte on its own lane of ``ahb_hrdata``. Narrow writes, odd halfword reads and sizes 3 to 7 still get ERROR (Barmouth-RAST interface, AHB-Lite registers). Software that reads a counter with two narrow reads makes two accesses and may see two different counts. For an integrator:
+
+* Not changed: the pins, their layers and positions, the outline, the supplies and their straps (M8 and M9 were not touched), the clocks, resets, scan chains and budgets, the slice and all its views. The top's LEF and pin summary equal release 1.1's byte for byte (the hand-off manifest marks each file as the same as in release 1.1 or changed).
+* Regenerated: the top's GDS, netlist, SPEF and its Liberty models at SS, TT and FF. The change is on M1, V1, M2, V2 and M3 alone: three spare cells of group ``spare_1`` (``spare_1_ao32_0``, ``spare_1_oa21_0``, ``spare_1_and2_0``) now drive the slave's size and offset decode, and ten nets were routed again. No cell was added, removed, moved or resized.
+* Spare cells left: group ``spare_1``, next to the AHB slave at the west edge, keeps 12 of its 15 cells (two inverters, the buffer, two NAND2, two NOR2, the OR2, AO21, AOI22, OAI22 and XOR2) on its tie net. The other 83 groups of the top and all of the slices' are unused.
+* Timing: the AHB inputs' worst setup path at SS, from ``ahb_hsize[1]`` to the slave's address clock gate, is now 292.2 ps (release 1.1: 362.0 ps from ``ahb_haddr[2]``) with the 560 ps budget outside. The block's worst paths are unchanged.
 
 Changes from release 1.0
 ------------------------

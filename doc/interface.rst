@@ -219,12 +219,51 @@ The slave decodes ``ahb_haddr[7:0]`` when ``ahb_hsel`` is 1. Every register is 3
      - 0
      - Number of primitives taken at ``prim_*``, modulo 2^32.
 
-The slave responds with the two-cycle ERROR response to:
+Reads may be word, halfword or byte transfers, and writes must be word transfers. A byte or halfword read is taken as a word read of the register that ``ahb_haddr[7:2]`` selects. The slave returns the whole register on ``ahb_hrdata[31:0]``, each byte on its own lane (little-endian, byte 0 on bits 7:0), and the master takes the lanes that it asked for. Two narrow reads of one counter are two accesses to the core, so they may see different counts. Software that needs a consistent 32-bit count must read it with one word read.
 
-* an access with ``ahb_hsize`` other than word (2), or with ``ahb_haddr[1:0]`` not zero,
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ``ahb_hsize``
+     - ``ahb_haddr[1:0]``
+     - Response
+   * - Read, byte
+     - 0
+     - any
+     - As a word read of the register
+   * - Read, halfword
+     - 1
+     - 0 or 2
+     - As a word read of the register
+   * - Read, halfword
+     - 1
+     - 1 or 3
+     - ERROR
+   * - Read or write, word
+     - 2
+     - 0
+     - The access
+   * - Read or write, word
+     - 2
+     - 1 to 3
+     - ERROR
+   * - Write, byte or halfword
+     - 0 or 1
+     - any
+     - ERROR
+   * - Any
+     - 3 to 7
+     - any
+     - ERROR
+
+The slave also responds with the two-cycle ERROR response, whatever the size, to:
+
 * an address not in the table,
 * a write to a read-only register,
 * any access while the core is in reset, as seen through the synchronised copy of the core's reset state.
+
+These are the rules of release 1.2. Releases 1.0 and 1.1 refuse every transfer whose ``ahb_hsize`` is not word (2) with the ERROR response, byte and halfword reads among them, and take word transfers by the same rules.
 
 IDLE and BUSY transfers, and transfers with ``ahb_hsel`` 0, get a zero-wait OKAY response and have no effect. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken.
 

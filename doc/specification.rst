@@ -227,7 +227,7 @@ The slice, outline and die sizes are derived from the first synthesis in the flo
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 2bce7c6. Later RTL changes need a reason from a report, a review or a failing test, and each is recorded in the run records. The outline below follows from the frozen RTL and is fixed with it.
+The RTL is frozen at commit 2bce7c6. Later RTL changes need a reason from a report, a review or a failing test, and each is recorded in the run records. Commit 0b5a2fc changed only simulation assertions in ``rtl/``, and both synthesized netlists stayed the same. The outline below follows from the frozen RTL and is fixed with it.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,11 @@ Scan and clock gating
 ---------------------
 
 Full scan at both levels with SDFHx1 flops (QN only, so chains invert). The slice has four chains, declared in its RTL with their outputs tied low. The top has twelve core-clock chains and one ``hclk`` chain of its own, and brings every slice chain to its own ports. No chain holds more than 1,700 flops, and each of the top's own chains is shorter than the slice's longest. The earlier figure of about 1,500 was estimated with 12 register file entries. With ``PRF_ENTRIES`` at 16, as the sizing rule gives, the slice has 6,506 scan flip-flops, 1,626 or 1,627 on each of the four chains that its port list fixes. No chain ends on a synchroniser's first stage. Clock gates sit at register file entries, evaluator pipelines and the traversal's registers.
+
+Release 1.2 change
+------------------
+
+Release 1.2 takes byte reads and halfword reads at even offsets on the AHB-Lite slave (Barmouth-RAST interface, AHB-Lite registers). It is made as a production block takes a late functional fix. ``rtl/``, ``tb/``, ``tests/`` and ``designs/`` stay as released, and the lock compares them with the release files. The change is one patch, ``eco/release_1.2.patch``, with the slave's RTL, the reference model, the testbench and the case file ``tests/cases/rast_ahb_cases.sv``. ``make eco-source`` applies it to a copy under ``build/eco/src``, which the change's synthesis, simulation and equivalence read.
+
+In the RTL only the slave's ``refused`` changes. On the layout the change is made in metal alone on release 1.1's routed top, with three spare cells of the group beside the slave, and the slice is unchanged. The plan of the change (Release 1.2 change plan) gives the cone, the spares and the nets. The testbench notes (Barmouth-RAST testbench, Release 1.2) give the tests, which fail on the frozen slave. The ECO top is signed off with its own configuration, ``signoff/rast_top_eco.toml``, which also judges that no cell was added, removed, moved or resized and that no layer from V3 up changed.
+

@@ -3,9 +3,10 @@
 usage: python3 runs/excerpt.py LOG CLONE HEADER > runs/signoff/release_COMMIT.txt
 
 LOG is the run's whole output, ending in a line 'EXIT <status>'; CLONE is the clone's root, whose build/ the run filled.
-The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of both sign-off runs (checks, notes, figures, verdict), the drop of
-each net from both levels' sign-off reports, the clock arrival items of the top's sign-off report (the reference of every
-port budget, at each corner), the own checks' result lines, the first lines of the hand-off manifest and the pin summary of each level. The clone's paths are written as
+The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the three sign-off runs (the slice,
+release 1.1's top and release 1.2's ECO top: checks, notes, figures, verdict), the drop of each net from their sign-off reports,
+the clock arrival items of both tops' sign-off reports (the reference of every port budget, at each corner), the own checks'
+result lines, the hand-off manifest's header and top lines and the pin summary of each level. The clone's paths are written as
 build/. Anything that cannot be found stops the script, so an excerpt is never partial.
 """
 import json
@@ -40,9 +41,9 @@ for level in ("slice", "top"):
     out += lines[marker + 1:marker + 4] + [""]
 
 # both sign-off runs, whole
-starts = [i for i, line in enumerate(lines) if re.match(r"signoff \S+: rast_(slice|top) ", line)]
-if len(starts) != 2:
-    fail(f"{len(starts)} sign-off runs in the log, 2 expected")
+starts = [i for i, line in enumerate(lines) if re.match(r"signoff \S+: rast_(slice|top|top_eco) ", line)]
+if len(starts) != 3:
+    fail(f"{len(starts)} sign-off runs in the log, 3 expected")
 for start in starts:
     end = next((i for i in range(start, len(lines)) if re.match(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)", lines[i])), None)
     if end is None:
@@ -58,16 +59,18 @@ def items(level, check, pattern, count):
     return [f"{item['status']:5} {item['name']}: {item['text']}" for item in found]
 
 
-for level in ("rast_slice", "rast_top"):
+for level in ("rast_slice", "rast_top", "rast_top_eco"):
     out.append(f"# the {level} sign-off report, check ir: the static drop of each net")
     out += items(level, "ir", r"drop/(VDD|VSS)", 2) + [""]
-out.append("# the rast_top sign-off report, check clocks: port registers against the mean clock arrival, mode func")
-out += items("rast_top", "clocks", r"port_skew/func/(SS|TT|FF)/(clk|hclk)", 6) + [""]
+for level in ("rast_top", "rast_top_eco"):
+    out.append(f"# the {level} sign-off report, check clocks: port registers against the mean clock arrival, mode func")
+    out += items(level, "clocks", r"port_skew/func/(SS|TT|FF)/(clk|hclk)", 6) + [""]
 
 # own checks
 first = next((i for i, line in enumerate(lines) if i > starts[-1] and line.startswith("SIGNOFF ")), None)
 keep = re.compile(r"^(pass |FAIL |note |figure |not applicable|floorplan check|CHECK |equivalence |xstate|XSTATE|resets released"
-                  r"|checked |chain scan_in|scan flops|scan shift|SCAN SHIFT|flat timing|[a-z_]+: (pass|FAIL))")
+                  r"|checked |chain scan_in|scan flops|scan shift|SCAN SHIFT|flat timing|[a-z_]+: (pass|FAIL)"
+                  r"|diagnosis: |cone: |worst (setup|hold) |path compare: |(slow|fast): setup|cells \d)")
 placements = re.compile(r"^pass (u_slice_\d at |u_back\..*u_macro )")
 chains = re.compile(r"^pass scan_out\[\d+\]: ")
 own, skipped, shifted = [], 0, 0
@@ -86,8 +89,12 @@ out += own + [""]
 
 # hand-off set
 manifest = os.path.join(build, "handoff", "MANIFEST.txt")
-out.append("# first lines of build/handoff/MANIFEST.txt")
-out += open(manifest).read().splitlines()[:8] + [""]
+out.append("# build/handoff/MANIFEST.txt, its header and the top's files")
+manifest_lines = open(manifest).read().splitlines()
+top_lines = [line for line in manifest_lines if " rast_top/" in line]
+if len(manifest_lines) < 3 or not top_lines:
+    fail(f"no top files in {manifest}")
+out += manifest_lines[:2] + top_lines + [""]
 for level in ("rast_slice", "rast_top"):
     pins = os.path.join(build, "handoff", level, f"{level}.pins.txt")
     text = open(pins).read().splitlines()

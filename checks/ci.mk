@@ -32,9 +32,11 @@ layout-slice: slice-final
 layout-top: top-final
 	signoff run signoff/rast_top.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_layout
 
-# release 1.2's layout stage, judged on what it may change and on its wires and slack
+# release 1.2's layout stage, judged on what it may change, its placement and its slack. Sign-off's routing check
+# takes about 13 minutes at the top and would take CI over 50; make signoff runs it, and CI has the router's DRC count
+# and frozen's check of the cells and the layers that the change must leave as they were.
 layout-eco: eco-layout eco-synth
-	signoff run signoff/rast_top_eco.toml --only frozen,placement,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco_layout
+	signoff run signoff/rast_top_eco.toml --only frozen,placement,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco_layout
 
 # the router's own DRC count after the last detailed route of each level
 SLICE_ROUTE_DRC = $(BUILD)/slice/orfs/reports/asap7/rast_slice/base/5_eco_drc.rpt

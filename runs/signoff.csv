@@ -38,3 +38,23 @@ rast_top,setup_slack_ns,0.00407
 rast_top,synth_cells,54046
 rast_top,timed_endpoints,74758
 rast_top,wire_length_um,1.63835e+06
+rast_top_eco,bench_pixel_tests_per_cycle,255.8
+rast_top_eco,bench_pixel_tests_per_cycle_disparity_0,256
+rast_top_eco,bench_pixel_tests_per_cycle_disparity_110,160.5
+rast_top_eco,bench_pixel_tests_per_cycle_disparity_27,239.2
+rast_top_eco,bench_pixel_tests_per_cycle_disparity_55,205
+rast_top_eco,bench_pixel_tests_per_cycle_one_tile,255.7
+rast_top_eco,bench_pixel_tests_per_cycle_vertical_bar,256.1
+rast_top_eco,cell_area_um2,11677.9
+rast_top_eco,core_area_um2,201696
+rast_top_eco,die_area_um2,205704
+rast_top_eco,excepted_endpoints,292
+rast_top_eco,exceptions,14
+rast_top_eco,hold_slack_ns,0.004002
+rast_top_eco,max_delays_ns,5.68966
+rast_top_eco,period_ns,0.689655
+rast_top_eco,power_mw,286.663
+rast_top_eco,setup_slack_ns,0.00407
+rast_top_eco,synth_cells,54216
+rast_top_eco,timed_endpoints,74758
+rast_top_eco,wire_length_um,1.6385e+06

@@ -669,7 +669,7 @@ Coverage reaches 99.6% of the lines (769 of 772) and 99.6% of the branches (272 
 What the parts do not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Byte 3 of every register is 0 in every run, since no counter reaches 2^24 in a short run, so lane 3 is compared only as zero. The ``ahb`` run's registers hold small counts (PRIMITIVES 5, GROUPS_LEFT 0x50), and only the ``workload`` run reads lanes 1 and 2 with counts above 255. PRIMITIVES did not move during the ``fabric_reset`` part, so its first-cycle reads are compared with a still count. The ``core_reset`` run now cuts a word read at four of its eight ``hclk`` offsets instead of all eight. Narrow reads are sent only as NONSEQ transfers with ``ahb_hsel`` at 1, never with SEQ. The gate-level runs of sign-off and the four-state simulator were not run on the changed bench. The ``workload`` run gives the activity for power, and its warm-up now carries AHB reads.
+Byte 3 of every register is 0 in every run, since no counter reaches 2^24 in a short run, so lane 3 is compared only as zero. The ``ahb`` run's registers hold small counts (PRIMITIVES 5, GROUPS_LEFT 0x50), and only the ``workload`` run reads lanes 1 and 2 with counts above 255. PRIMITIVES did not move during the ``fabric_reset`` part, so its first-cycle reads are compared with a still count. The ``core_reset`` run now cuts a word read at four of its eight ``hclk`` offsets instead of all eight. Narrow reads are sent only as NONSEQ transfers with ``ahb_hsel`` at 1, never with SEQ. The ``workload`` run gives the activity for power, and its warm-up now carries AHB reads. In the ECO top's full sign-off run (run 039) sign-off's gate-level runs (``gatesim``) passed with the changed bench on the patched copy's synthesized netlist and on the ECO's final netlist, and the top's power at SS on the changed workload read 286.66 mW (release 1.1 on the frozen workload: 287.09 mW). The four-state check has its own bench (``checks/xstate_tb.sv``), which makes no narrow access; it passes on the patched RTL.
 
 Limits of the bench
 -------------------

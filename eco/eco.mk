@@ -129,3 +129,13 @@ eco-timing: eco-layout
 	TIMING_REPORT=$(CURDIR)/$(ECO)/timing_final > $(ECO)/timing_final.log 2>&1 || { tail -30 $(ECO)/timing_final.log; exit 1; }
 	grep -E "^(slow|fast): setup|^cells " $(ECO)/timing_final.log
 	python3 eco/path_compare.py $(TOP)/timing_final $(ECO)/timing_final 10 1.0 | tee $(ECO)/path_compare.txt
+
+# picture of the change: the slave's corner of the ECO top with the rerouted nets highlighted
+ECO_IMAGE_NETS = net374 net375 net384 net385 net390 _018481_ spare_1_low eco_refuse_size eco_refuse_address0 eco_refuse_address1
+.PHONY: eco-image
+eco-image: doc/images/rast_top_eco.png
+
+doc/images/rast_top_eco.png: $(ECO_FINAL)/rast_top.def flow/rast_top_eco/image.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=600 IMAGE_AREA='0 58 26 80' IMAGE_NETS='$(ECO_IMAGE_NETS)' \
+	LAYOUT_LEF='$(TOP_IMAGE_LEF)' openroad -no_init -threads 2 -exit flow/rast_top_eco/image.tcl > $(ECO)/image.log 2>&1 || { tail -20 $(ECO)/image.log; exit 1; }

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. Every figure here comes from release 1.1, run 038: ``make signoff`` in a clean clone of the release commit 600e1e3 (``runs/038_release.rst``, excerpt ``runs/signoff/release_038.txt``), unless another run is named. The section after the hand-off set says what changed from release 1.0. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
+Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. The set is that of release 1.2 (commit 92bd142): release 1.1's top with a metal-only change of its AHB slave. Every figure here comes from run 040, ``make signoff`` in a clean clone of 92bd142 (``runs/040_release.rst``, excerpt ``runs/signoff/release_040.txt``), unless another run is named. Figures that release 1.2 keeps from release 1.1 (the clock tree, the port budgets' means, the drop, the power split) were measured again there on the ECO top and equal those of release 1.1's run 038 where these notes name that run. The sections after the hand-off set say what changed in release 1.2 and from release 1.0. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
 
 Hand-off set
 ------------
@@ -57,7 +57,7 @@ Hand-off set
      - As for the top.
      - no consumer in this repository
 
-Each Liberty model was written with its corner alone loaded, so its arcs are that corner's: the clock-to-output of ``cov0_left_valid`` at the smallest load is 622.8 ps in ``rast_top_SS.lib``, 478.6 ps in the TT model and 400.3 ps in the FF model (read from the hand-off models of run 038; release 1.0's were 622.1, 476.9 and 397.9 ps). The models cover the functional mode only.
+Each Liberty model was written with its corner alone loaded, so its arcs are that corner's: the clock-to-output of ``cov0_left_valid`` at the smallest load is 622.8 ps in ``rast_top_SS.lib``, 478.6 ps in the TT model and 400.3 ps in the FF model (read from the hand-off models of run 040, the same as release 1.1's of run 038; release 1.0's were 622.1, 476.9 and 397.9 ps). The models cover the functional mode only.
 
 Changes in release 1.2
 ----------------------
@@ -226,7 +226,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its supply pins are the M9 straps: 52 of VDD and 53 of VSS, 1.6 um wide, vertical, each net every 10.8 um (VDD at x = 10.26 + 10.8k um, VSS at x = 4.86 + 10.8k um), from y = 2.15 to 356.4 um. M8 straps of the same width and pitch run horizontally under them. The chip's bumps must land on these straps: the sign-off drop assumes bumps on both rails every 40 um in each direction, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um, with pads of 16 um, and feeds each net at three points on every one of its M9 straps under each pad (567 points a net, ``signoff/rast_top.sources.toml``). A sparser bump array drops more: in the floorplan's estimates, 60 um took VSS from 1.16% to 2.11% and 80 um to 3.30% (Barmouth-RAST floorplan, Power grid).
 
-At that feed the static drop at SS is 1.67% on VDD and 1.41% on VSS in the top, with each slice's own 6.48 mW at its M6 pins, and 0.35% (VSS) and 0.32% (VDD) inside a slice, within the specification's 2.25% and 0.75% shares of 3% *(estimate: SRAM views, whose power is taken as 6 mW for each 256x256 macro and 4 mW for each 256x128 macro)*. The top's power at SS is 287.09 mW (sign-off ``power``, activity of the bench workload without glitches; release 1.0: 287.45 mW). It is a conservative sum, since it counts the SRAMs twice: 123.24 mW is the top's own instances by their Liberty views, of which 97.08 mW is the SRAMs' Liberty power (summed from sign-off's per-instance table), 12.21 mW the clock network, 9.59 mW the flip-flops and 4.35 mW the other logic; 51.85 mW is the eight slices at their own run's 6.48 mW each; and 112 mW is the specification's per-macro SRAM figures (6 mW for each 256x256 and 4 mW for each 256x128 macro), which sign-off adds to each SRAM on top of its Liberty power *(estimate: SRAM views)*. Release 1.0's figure split the same way into 123.6, 51.85 and 112 mW.
+At that feed the static drop at SS is 1.67% on VDD and 1.41% on VSS in the top, with each slice's own 6.48 mW at its M6 pins, and 0.35% (VSS) and 0.32% (VDD) inside a slice, within the specification's 2.25% and 0.75% shares of 3% *(estimate: SRAM views, whose power is taken as 6 mW for each 256x256 macro and 4 mW for each 256x128 macro)*. The top's power at SS is 286.66 mW in release 1.2 (sign-off ``power``, activity of the patched bench's workload without glitches, whose warm-up carries AHB reads; release 1.1 on the frozen bench's workload: 287.09 mW, release 1.0: 287.45 mW). It is a conservative sum, since it counts the SRAMs twice. Of release 1.1's 287.09 mW (run 038), 123.24 mW is the top's own instances by their Liberty views, of which 97.08 mW is the SRAMs' Liberty power (summed from sign-off's per-instance table), 12.21 mW the clock network, 9.59 mW the flip-flops and 4.35 mW the other logic; 51.85 mW is the eight slices at their own run's 6.48 mW each; and 112 mW is the specification's per-macro SRAM figures (6 mW for each 256x256 and 4 mW for each 256x128 macro), which sign-off adds to each SRAM on top of its Liberty power *(estimate: SRAM views)*. Release 1.0's figure split the same way into 123.6, 51.85 and 112 mW.
 
 Scan
 ----

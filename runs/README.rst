@@ -294,3 +294,27 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 29,916 and 75,238 (6,388 hold cells)
      - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 11,678 cells
      - ``038_release.rst``
+   * - 039
+     - top (ECO)
+     - 2b363da to 92bd142
+     - release 1.2: metal-only change of release 1.1's final top on three spares; tries on M2 to M7, M2 to M4 and M2 and M3 (kept); sign-off of the ECO top, SIGNOFF PASS without ``--release`` and recorded
+     - flow +19.9 (sign-off +4.1), the same paths as release 1.1
+     - 0
+     - flow +11.9 (sign-off +4.0)
+     - none, incremental route of 10 nets
+     - 0
+     - 75,238, none added, removed, moved or resized
+     - 205,704 die, 11,678 cells
+     - ``039_eco_layout.rst``
+   * - 040
+     - both and ECO top
+     - 92bd142
+     - release 1.2: ``make signoff`` from a clean clone beside the limits; SIGNOFF PASS with ``--release`` on the slice, release 1.1's top and the ECO top, the ECO's goals met
+     - slice +4.9, top +19.9 (sign-off +12.0, +4.1 and +4.1)
+     - 0
+     - slice +7.3, top +11.9 (sign-off +7.2, +4.0 and +4.0)
+     - as run 038; ECO incremental
+     - 0
+     - 29,916 and 75,238 (ECO: 0 added, 10 nets rerouted)
+     - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 11,678 cells
+     - ``040_release.rst``

@@ -4,13 +4,41 @@ Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASA
 
 ![routed top](doc/images/rast_top.png)
 
-The routed top of release 1.1, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (run 038). The routed slice is in `doc/images/rast_slice.png`.
+The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the front end and the coarse depth column (release 1.1, run 038; release 1.2 changes ten short nets at the west edge, which the picture does not show apart). The routed slice is in `doc/images/rast_slice.png`.
 
 ## Status
 
-**Release 1.1** is commit 600e1e3; the commit that declares it adds only documents and run records. `make signoff` in a clean clone of commit 600e1e3 rebuilt both levels from the RTL to GDS, wrote the hand-off set, and the sign-off command gave **SIGNOFF PASS** on the slice and on the top with `--release`, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 038, `runs/038_release.rst`, excerpt `runs/signoff/release_038.txt`); every own check passed. Every figure below comes from run 038 unless another run is named. Release 1.1 changes how the top's layout meets hold and setup, not what the block does: the RTL (frozen at commit 2bce7c6, whose outline is derived in Barmouth-RAST specification, Outline at RTL freeze), the testbench, the floorplan, the pins, the outline and the supplies are those of release 1.0, and the slice was rebuilt unchanged (its final layout equals release 1.0's byte for byte). What a chip integrator needs is in `doc/integration.rst`.
+**Release 1.2** is commit 92bd142; the commits after it add documents, run records, and the picture of the change with its make target (`make eco-image`, `doc/images/rast_top_eco.png`). It takes byte reads and halfword reads at even offsets on the AHB-Lite slave, which releases 1.0 and 1.1 refuse with ERROR (Barmouth-RAST interface, AHB-Lite registers), and it is made as a production block takes a late functional fix: release 1.1's RTL, scripts and database stay as they are, the change is one patch in `eco/` that make applies to a copy of the sources, and release 1.1's routed top is changed in its metal layers only, on spare cells. The slice does not change. `make signoff` in a clean clone of commit 92bd142 rebuilt the slice and release 1.1's top from the RTL to GDS, then the ECO top from release 1.1's final database, wrote the hand-off set from the ECO top, and the sign-off command gave **SIGNOFF PASS** with `--release` on the slice, on release 1.1's top and on the ECO top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 040, `runs/040_release.rst`, excerpt `runs/signoff/release_040.txt`); every own check passed. The change's cone, spares and layout tries are in `eco/plan.rst` and `runs/039_eco_layout.rst`. Every figure below comes from run 040 unless another run is named. What a chip integrator needs is in `doc/integration.rst`.
 
-**Release 1.0** is commit 3cef64d (run 036, `runs/036_release.rst`), and it stays buildable from its commit.
+The RTL was frozen at commit 2bce7c6 (its outline is derived in Barmouth-RAST specification, Outline at RTL freeze). Commit 0b5a2fc later changed only simulation assertions in `rtl/`, and both levels' synthesized netlists stayed the same. `rtl/`, `tb/`, `tests/` and `designs/` are now in the lock and have not changed since; release 1.2's RTL is the frozen RTL with `eco/release_1.2.patch` applied.
+
+**Release 1.1** is commit 600e1e3 (run 038, `runs/038_release.rst`) and **release 1.0** is commit 3cef64d (run 036, `runs/036_release.rst`); both stay buildable from their commits, and `make signoff` of release 1.2 still builds and signs off release 1.1's top.
+
+### Release 1.2 against release 1.1
+
+| Figure | Release 1.1 (600e1e3, run 038) | Release 1.2 (92bd142, run 040) | Bound for 1.2 |
+|---|---|---|---|
+| Byte reads, halfword reads at even offsets | ERROR | word read of the register, lanes little-endian | Barmouth-RAST interface, AHB-Lite registers |
+| Cells added, removed, moved, resized (sign-off `frozen`) | | 0, 0, 0, 0 | 0 each: **met** |
+| Nets routed again (sign-off `frozen`) | | 10, the ten whose connections changed | at most 20: **met** |
+| Layers changed | | M1, V1, M2, V2, M3; V3 to V9 and M4 to M9 unchanged (sign-off `frozen`, 19 items) | M8, M9 untouched: **met** |
+| Spare cells in use | none | `spare_1_ao32_0`, `spare_1_oa21_0`, `spare_1_and2_0` of group `spare_1`, 11 um from the slave | |
+| Spare cells left near the AHB slave | 15 in `spare_1` | 12 in `spare_1` (two INV, BUF, two NAND2, two NOR2, OR2, AO21, AOI22, OAI22, XOR2); 83 other groups unused | |
+| Top power at SS, workload (sign-off `power`) | 287.09 mW | 286.66 mW, on the patched bench's workload, whose warm-up carries AHB reads | at most 287.45: **met** |
+| Top setup at SS / hold at FF, sign-off | +4.1 / +4.0 ps | +4.1 / +4.0 ps, the same paths | above 0: **met** |
+| Worst AHB input path at SS, sign-off | +362.0 ps (`ahb_haddr[2]` to the address clock gate) | +292.2 ps (`ahb_hsize[1]` to the same gate) | above 0: **met** |
+| Release 1.1's ten worst endpoints, setup SS and hold FF (`make eco-timing`) | | none changed by more than 0.1 ps | at most 1 ps lost: **met** |
+| Flat timing: setup at SS / hold at FF | +8.5 / +7.3 ps | +8.5 / +7.3 ps | above 0 |
+| Final top cells | 75,238 | 75,238 | |
+| Pixel tests per cycle, workload | 255.9 | 255.8 (the rate window starts after the warm-up's reads) | at least 230 |
+| Mutants, general / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20, on the patched copy | 85% / 70% |
+| Top LEF and pin summary | | byte-identical to release 1.1's (hand-off manifest) | unchanged |
+
+The table's release 1.2 figures come from the three sign-off reports of run 040, its own checks (the endpoint comparison `make eco-timing` among them) and its hand-off manifest.
+
+![release 1.2 change](doc/images/rast_top_eco.png)
+
+The change at the west edge of the ECO top, x = 0 to 26 um and y = 58 to 80 um, M1 to M3, with only the ten rerouted nets drawn: the slave's input buffers and OR gates at the top left, group `spare_1` at y = 67 um (run 040's layout, `make eco-image`).
 
 ### Release 1.1 against release 1.0
 
@@ -47,7 +75,7 @@ The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW i
 
 | Target | Specification | Slice | Top | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | **PASS**, 28 checks | **PASS**, 30 checks, `levels` with the slice's own run | sign-off, run 038 |
+| Sign-off | SIGNOFF PASS with `--release` | **PASS**, 28 checks | **PASS**, 30 checks on the ECO top of release 1.2 and 30 on release 1.1's top, `levels` with the slice's own run | sign-off, run 040 |
 | Core clock 1.45 GHz: setup at SS | slack >= 0 | +12.0 ps | +4.1 ps (slices as Liberty models); +8.5 ps flat | sign-off `slack`; flat timing check |
 | AHB-Lite clock 800 MHz, asynchronous | timed, crossings synchronised | | met within the setup slack above; `crossings` passes | sign-off `slack`, `crossings` |
 | Scan shift 200 MHz | timed in mode `shift` | passes | setup +3,441.1 ps flat, hold +7.3 ps flat | sign-off `slack`; flat timing check |
@@ -63,20 +91,23 @@ The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW i
 | Outline | about 1.6:1, fixed at RTL freeze; die area at most 7,247 um^2 slice, 205,705 um^2 top | 97.956 x 73.98 um, 7,246.8 um^2 | 573.696 x 358.56 um (1.6:1), 205,704 um^2 | sign-off `goals` |
 | Routing layers | slices M1 to M6, top M1 to M7, M8 and M9 power | top layer M6 | top layer M7; M8, M9 supply only | floorplan check |
 | Macros | 24 SRAMs, eight slice instances | | 8 slices, 8 x 256x256 and 16 x 256x128 SRAMs where planned | floorplan check, sign-off `macros` |
-| Pixel tests per cycle | 256 peak; at least 230 on the workload | | 255.9 on the workload run | sign-off `bench` |
+| Pixel tests per cycle | 256 peak; at least 230 on the workload | | 255.8 on the patched bench's workload run (255.9 on the frozen bench) | sign-off `bench` |
 | Queue read to coverage port | <= 8 cycles | | 6 in every bench run | the bench's `queue_latency` check, in sign-off `bench` and `gatesim` |
 | Register file | four read ports, one write port, written data readable next cycle; every port reported at SS and FF | setup +59.1 ps at SS, hold +16.9 ps at FF, least of all ports | | `make slice-prf-ports` (`runs/signoff/prf_ports_038.txt`) |
 | Cells | about 300,000 placed; estimates 34,000 slice, 30,000 top; top synthesis at most 1.5 x 60,000 | 25,229 synthesized, 29,916 final | 54,046 synthesized, 75,238 final (6,388 of them hold cells); 314,566 final in all | sign-off `size`; flow reports; `make top-hold-record` |
 | Full scan and clock gating | both levels | 4 chains of 1,626 to 1,627 flip-flops | 13 own chains of 48 to 1,188; 45 chains at the ports | floorplan check, scan shift check |
 | Scan chain length | at most 1,700 flip-flops, the top's own shorter than the slice's longest | 1,627 | 1,188 | floorplan check |
 | Spare cells | about 1% of the cell area, spread, fixed, tied, outputs open | 30 groups, 0.94%, every cell within 10.7 um | 84 groups, 1.08%, every cell outside the trunk corridor within 34.0 um | floorplan check |
-| Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.6% | sign-off `coverage` (items in its report of run 038; the excerpt shows the check's PASS) |
+| Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.6%, on the patched copy as on the frozen RTL | sign-off `coverage` (items in its reports of run 040; the excerpt shows the check's PASS) |
 | Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl`; `rtl`'s report rests 2 of 52,254 compare points on 20,000 random cycles (`u_front.u_tile_test.first_pass[0]` and `[1]`), so its part is not a full proof | equivalence check; sign-off |
 | Hand-off | GDS, LEF, SS and FF models, register file port report | in `build/handoff/rast_slice` | in `build/handoff/rast_top`, with TT models and pin summaries | `make handoff`, manifest |
 
-**Closed:** the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes; release 1.1's three bounds (hold cells, final top cells, top power), with the record of release 1.0's hold cells that led to the change.
+**Closed:** release 1.2's narrow AHB reads as a patch on a copy of the frozen sources, with their tests failing on the frozen slave, and as a metal-only change of release 1.1's routed top (three spare cells, ten nets, M1 to M3), signed off with its own configuration, its goals and the own checks; the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes; release 1.1's three bounds (hold cells, final top cells, top power), with the record of release 1.0's hold cells that led to the change.
 
 **Open:** nothing is listed in `signoff/pending`. These limits stand and are written down where they apply:
+
+- Release 1.2's new wires lie partly outside the DRC windows that sign-off drew: one window covers the spare group and the lower part of the wires, and the slave's end of them (x = 2 to 5 um, y = 70 to 75 um) is judged by the router's own DRC count alone (`runs/039_eco_layout.rst`).
+- The patched bench reads lane 3 of every register only as zero (no count reaches 2^24 in a short run) and sends narrow reads only as NONSEQ transfers (`doc/testbench.rst`, Release 1.2).
 
 - The SRAMs have typical-only timing and power views, which every corner uses with a 10% derate. The paths through the SRAMs, their power and their share of the IR drop are estimates.
 - The DRC deck ran on the windows that the sign-off command draws (418 of the top's 2,088, 36 of the slice's 80), not on the whole die.
@@ -91,11 +122,12 @@ The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW i
 
 The release is the commit above; nothing built is committed. From a clean clone:
 
-    make signoff     # both levels from the RTL to GDS, their views, the register file report, the hand-off set,
-                     # the sign-off command on both levels with --release, then the own checks
+    make signoff     # both levels from the RTL to GDS, release 1.2's metal-only change of the top, their views,
+                     # the register file report, the hand-off set, the sign-off command with --release on the slice,
+                     # release 1.1's top and the ECO top, then the own checks
     make handoff     # only the hand-off set, from what the build holds (building what is missing)
 
-`make handoff` writes, for each level, into `build/handoff/rast_top` and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Run 038 took 66 minutes at 8 threads on this machine's 15 cores, with an empty `build/`. `doc/integration.rst` says how each view was made and which of them this repository reads.
+`make handoff` writes, for each level, into `build/handoff/rast_top` (release 1.2's ECO top) and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into `build/handoff_release_1.1`, and the manifest marks each file of release 1.2 as the same as there or changed. Run 040 took 108 minutes at 8 threads on this machine's 15 cores, with an empty `build/`. `doc/integration.rst` says how each view was made and which of them this repository reads.
 
 ## Layout of the repository
 
@@ -103,6 +135,7 @@ The release is the commit above; nothing built is committed. From a clean clone:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rast_pkg.sv` holds the sizes and layouts |
 | `tb/`, `tests/` | top-level testbench and reference model, unit testbenches, test cases, simulation models of the SRAMs and the clock gate |
+| `eco/` | release 1.2: the patch of the change, its plan, the spare connection list, the cone target, the design description writer, the endpoint comparison |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pin, power-grid, scan, clock-tree and ECO scripts of both levels, and the hand-off scripts (manifest, pin summary, feed points) |
 | `tools/` | everything that names the installed tools: make include, synthesis script, repair settings, equivalence script, versions, which tool runs each step (see `tools/README.rst`) |
@@ -115,7 +148,7 @@ The release is the commit above; nothing built is committed. From a clean clone:
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, KLayout, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` is made on first use.
 
-    make test            # the CI test: function, both levels to GDS, the top's hand-off views, layout and early sign-off, own checks
+    make test            # the CI test: function, both levels to GDS, the top's hand-off views, layout and early sign-off, own checks, and release 1.2's function, layout stage, layout checks and equivalence
     make slice-final     # slice to GDS
     make slice-views     # slice LEF, Liberty and merge GDS for the top
     make top-final       # top to GDS, with its netlist, SDC and SPEF
@@ -123,5 +156,10 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
     make signoff         # every level from its sources, the sign-off command on both with --release, then the own checks
     make handoff         # GDS, LEF, Liberty, netlist, SPEF, SDC, pin summary and port report of both levels, with a manifest, in build/handoff
     make top-sources     # rewrite signoff/rast_top.sources.toml, the top's supply feed points, after a floorplan change
+    make eco-source      # release 1.2: the patched copy of rtl, tb, tests and designs in build/eco/src
+    make eco-cone        # the registers that the patch changes, against release 1.1's synthesized top
+    make eco-layout      # the metal-only change of release 1.1's final top, into build/eco/final
+    make eco-views       # the ECO top's LEF and Liberty models
+    make eco-checks      # the own checks of the ECO top; eco-timing compares release 1.1's worst endpoints
 
 The CI entry point `.ci/run` installs what it uses and calls `make test`.

@@ -5,6 +5,13 @@ SIGNOFF_DIR ?= /opt/signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD = build
 
+# speed grade: empty for release 1.2 at 1.45 GHz; GRADE=1g50 builds the 1.50 GHz grade with its own constraints
+# and flow settings, in the build folder that grade/grade.mk gives it
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+SLICE_SDC = constraints/rast_slice$(GRADE_SUFFIX).func.sdc
+TOP_SDC = constraints/rast_top$(GRADE_SUFFIX).func.sdc
+
 .PHONY: all top-synth top-floorplan top-place top-cts top-grt top-timing top-views top-image clean-top slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-prf-ports slice-timing slice-image clean-slice FORCE
 all: slice-place
 
@@ -35,6 +42,20 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/rast_slice/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(SLICE_ORFS_DIR) FLOW_HOME=$(FLOW_HOME) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_FLOW_ARGS) $(SLICE_LAYOUT_ARGS)
+ifneq ($(GRADE),)
+SLICE_ORFS += DESIGN_CONFIG=$(CURDIR)/flow/rast_slice$(GRADE_SUFFIX)/config.mk
+SLICE_FLOW_FILES += $(wildcard flow/rast_slice$(GRADE_SUFFIX)/*) flow/common/final_extract.tcl
+endif
+
+# the grade's final parasitics, extracted by OpenROAD from the final DEF with the kit's rules and cut resistances
+# The router's own extraction read up to 11% more capacitance than sign-off's and merged long wires otherwise, so
+# that an SRAM read net read 41 ps faster (run 041). Sign-off extracts with OpenROAD.
+EXTRACT_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+define final_extract
+	EXTRACT_LEFS='$(2)' EXTRACT_DEF=$(1).def EXTRACT_SPEF=$(1).spef EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	EXTRACT_CUT_RESISTANCE='$(EXTRACT_CUT_RESISTANCE)' openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) \
+	flow/common/final_extract.tcl > $(1).spef.log 2>&1 || { tail -20 $(1).spef.log; exit 1; }
+endef
 
 # odb to def
 define save_def
@@ -45,11 +66,11 @@ endef
 slice-synth: $(SLICE_SYNTH)/rast_slice.v
 
 $(SLICE_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(SLICE_RTL) constraints/rast_slice.func.sdc tools/synth.tcl,$(SS_LIBERTY) $(KIT_LEF))
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SS_LIBERTY) $(KIT_LEF))
 
 $(SLICE_SYNTH)/rast_slice.v: $(SLICE_SYNTH)/inputs.sha
 	rm -f $@
-	SYNTH_TOP=rast_slice SYNTH_RTL='$(SLICE_RTL)' SYNTH_SDC=constraints/rast_slice.func.sdc \
+	SYNTH_TOP=rast_slice SYNTH_RTL='$(SLICE_RTL)' SYNTH_SDC=$(SLICE_SDC) \
 	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_LIBERTY='$(SS_LIBERTY)' SYNTH_LEF='$(KIT_LEF)' \
 	$(call synthesize,$(SLICE_SYNTH)) > $(SLICE_SYNTH)/synth.log 2>&1 || { tail -20 $(SLICE_SYNTH)/synth.log; exit 1; }
 	cat $(SLICE_SYNTH)/counts.rpt
@@ -58,12 +79,12 @@ $(SLICE_SYNTH)/rast_slice.v: $(SLICE_SYNTH)/inputs.sha
 slice-floorplan: $(SLICE)/rast_slice.floorplan.def
 
 $(SLICE)/floorplan.sha: $(SLICE_SYNTH)/rast_slice.v FORCE
-	$(call stamp,$(SLICE_SYNTH)/rast_slice.v constraints/rast_slice.func.sdc $(SLICE_FLOW_FILES),$(SLICE_ORFS))
+	$(call stamp,$(SLICE_SYNTH)/rast_slice.v $(SLICE_SDC) $(SLICE_FLOW_FILES),$(SLICE_ORFS))
 
 $(SLICE)/rast_slice.floorplan.def: $(SLICE)/floorplan.sha $(SLICE_SYNTH)/rast_slice.v
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_SYNTH)/rast_slice.v $(SLICE_RESULTS)/1_2_yosys.v
-	cp constraints/rast_slice.func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_ORFS) do-1_synth do-floorplan > $(SLICE)/floorplan.log 2>&1 || { tail -30 $(SLICE)/floorplan.log; exit 1; }
 	cp $(SLICE_RESULTS)/2_floorplan.odb $(SLICE)/rast_slice.floorplan.odb
 	$(call save_def,$(SLICE)/rast_slice.floorplan.odb,$@)
@@ -142,6 +163,9 @@ $(SLICE_FINAL)/rast_slice.gds: $(SLICE)/final.sha $(SLICE)/rast_slice.eco.def
 	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(SLICE)/final.log 2>&1 || { tail -30 $(SLICE)/final.log; exit 1; }
 	mkdir -p $(SLICE_FINAL)
 	for kind in odb def v sdc spef; do cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/rast_slice.$$kind; done
+ifneq ($(GRADE),)
+	$(call final_extract,$(SLICE_FINAL)/rast_slice,$(CHECK_LEFS))
+endif
 	cp $(SLICE_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory slice-timing STAGE=final
 
@@ -154,7 +178,7 @@ SLICE_VIEW_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.
 	VIEW_SDC=$(CURDIR)/$(SLICE_VIEWS)/rast_slice.views.sdc
 slice-views: $(SLICE_VIEWS)/rast_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/rast_slice_$(corner).lib) $(SLICE_VIEWS)/rast_slice_merge.gds
 
-$(SLICE_VIEWS)/rast_slice.views.sdc: constraints/rast_slice.func.sdc
+$(SLICE_VIEWS)/rast_slice.views.sdc: $(SLICE_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -174,11 +198,11 @@ SLICE_REPORTS = $(SLICE)/reports
 PRF_READ_PORTS = u_pipe_left.u_eval_0 u_pipe_left.u_eval_1 u_pipe_right.u_eval_0 u_pipe_right.u_eval_1
 slice-prf-ports: $(SLICE_REPORTS)/prf_ports_SS.rpt $(SLICE_REPORTS)/prf_ports_FF.rpt
 
-$(SLICE_REPORTS)/prf_ports_%.rpt: $(SLICE_FINAL)/rast_slice.gds constraints/rast_slice.func.sdc flow/common/prf_ports.tcl
+$(SLICE_REPORTS)/prf_ports_%.rpt: $(SLICE_FINAL)/rast_slice.gds $(SLICE_SDC) flow/common/prf_ports.tcl
 	mkdir -p $(dir $@)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/prf_ports.tcl RUN_LOG_NAME_STEM=prf_ports_$* CORNERS=$(call view_corner,$*) \
 	VIEW_ODB=$(CURDIR)/$(SLICE_FINAL)/rast_slice.odb VIEW_SPEF=$(CURDIR)/$(SLICE_FINAL)/rast_slice.spef \
-	MODE_SDC=$(CURDIR)/constraints/rast_slice.func.sdc PRF_READ_PORTS='$(PRF_READ_PORTS)' PRF_REPORT=$(CURDIR)/$@ \
+	MODE_SDC=$(CURDIR)/$(SLICE_SDC) PRF_READ_PORTS='$(PRF_READ_PORTS)' PRF_REPORT=$(CURDIR)/$@ \
 	> $(SLICE_REPORTS)/prf_ports_$*.log 2>&1 || { tail -30 $(SLICE_REPORTS)/prf_ports_$*.log; exit 1; }
 	cat $@
 
@@ -189,7 +213,7 @@ STAGE_FIELDS = $(subst :, ,$(filter $(STAGE):%,$(SLICE_STAGES)))
 slice-timing:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE) \
 	STAGE_ODB=$(word 2,$(STAGE_FIELDS)).odb STAGE_SDC=$(word 2,$(STAGE_FIELDS)).sdc STAGE_TREE=$(if $(filter place,$(STAGE)),0,1) \
-	STAGE_PARASITICS=$(word 3,$(STAGE_FIELDS)) MODE_SDC=$(CURDIR)/constraints/rast_slice.func.sdc \
+	STAGE_PARASITICS=$(word 3,$(STAGE_FIELDS)) MODE_SDC=$(CURDIR)/$(SLICE_SDC) \
 	TIMING_REPORT=$(CURDIR)/$(SLICE)/timing_$(STAGE) > $(SLICE)/timing_$(STAGE).log 2>&1 || { tail -30 $(SLICE)/timing_$(STAGE).log; exit 1; }
 	grep -E "^(slow|fast): setup|^cells " $(SLICE)/timing_$(STAGE).log
 
@@ -218,11 +242,11 @@ MEMORY_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/l
 top-synth: $(TOP_SYNTH)/rast_top.v
 
 $(TOP_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(TOP_RTL) constraints/rast_top.func.sdc tools/synth.tcl,$(SS_LIBERTY) $(MEMORY_LIBERTY) $(KIT_LEF))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SS_LIBERTY) $(MEMORY_LIBERTY) $(KIT_LEF))
 
 $(TOP_SYNTH)/rast_top.v: $(TOP_SYNTH)/inputs.sha
 	rm -f $@
-	SYNTH_TOP=rast_top SYNTH_RTL='$(TOP_RTL)' SYNTH_BLACKBOXES=rast_slice SYNTH_SDC=constraints/rast_top.func.sdc \
+	SYNTH_TOP=rast_top SYNTH_RTL='$(TOP_RTL)' SYNTH_BLACKBOXES=rast_slice SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_LIBERTY='$(SS_LIBERTY) $(MEMORY_LIBERTY)' SYNTH_LEF='$(KIT_LEF)' \
 	$(call synthesize,$(TOP_SYNTH)) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	cat $(TOP_SYNTH)/counts.rpt
@@ -238,18 +262,25 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(TOP_ORFS_DIR) FLOW_HOME=$(FLOW_HOME) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_FLOW_ARGS) $(TOP_LAYOUT_ARGS)
+ifneq ($(GRADE),)
+TOP_ORFS += DESIGN_CONFIG=$(CURDIR)/flow/rast_top$(GRADE_SUFFIX)/config.mk
+TOP_FLOW_FILES += $(wildcard flow/rast_top$(GRADE_SUFFIX)/*) flow/common/port_reference.tcl flow/common/final_extract.tcl
+# the ECO's port budgets take the reference pins that a session of each corner alone chooses on the routed top
+TOP_PORT_REFERENCE = $(foreach corner,SS FF,$(TOP)/port_reference_$(corner).sdc)
+TOP_ECO_ARGS = PORT_REFERENCE_FILES='$(abspath $(TOP_PORT_REFERENCE))'
+endif
 
 # top floorplan: outline, macros, scan swap, taps and grid
 top-floorplan: $(TOP)/rast_top.floorplan.def
 
 $(TOP)/floorplan.sha: $(TOP_SYNTH)/rast_top.v $(TOP_SLICE_VIEWS) FORCE
-	$(call stamp,$(TOP_SYNTH)/rast_top.v constraints/rast_top.func.sdc $(TOP_SLICE_VIEWS) $(TOP_FLOW_FILES),$(TOP_ORFS))
+	$(call stamp,$(TOP_SYNTH)/rast_top.v $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP_FLOW_FILES),$(TOP_ORFS))
 
 $(TOP)/rast_top.floorplan.def: $(TOP)/floorplan.sha $(TOP_SYNTH)/rast_top.v
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH)/rast_top.v $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/rast_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth do-floorplan > $(TOP)/floorplan.log 2>&1 || { tail -30 $(TOP)/floorplan.log; exit 1; }
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP)/rast_top.floorplan.odb
 	$(call save_def,$(TOP)/rast_top.floorplan.odb,$@)
@@ -307,6 +338,9 @@ $(TOP)/rast_top.route.def: $(TOP)/route.sha $(TOP)/rast_top.grt.def
 	$(MAKE) --no-print-directory top-timing STAGE=route
 
 # top ECO: the last misses repaired on the routed database, only the touched nets routed again
+port_reference_run = RUN_SCRIPT=$(CURDIR)/flow/common/port_reference.tcl RUN_LOG_NAME_STEM=port_reference_$(1) CORNERS=$(call view_corner,$(1)) \
+	VIEW_ODB=$(CURDIR)/$(TOP)/rast_top.route.odb MODE_SDC=$(CURDIR)/$(TOP_SDC) PORT_REFERENCE=$(CURDIR)/$(TOP)/port_reference_$(1).sdc \
+	> $(TOP)/port_reference_$(1).log 2>&1 || { tail -20 $(TOP)/port_reference_$(1).log; exit 1; }
 top-eco: $(TOP)/rast_top.eco.def
 
 $(TOP)/eco.sha: $(TOP)/rast_top.route.def FORCE
@@ -314,7 +348,11 @@ $(TOP)/eco.sha: $(TOP)/rast_top.route.def FORCE
 
 $(TOP)/rast_top.eco.def: $(TOP)/eco.sha $(TOP)/rast_top.route.def
 	cp $(TOP)/rast_top.route.odb $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(TOP)/eco.log 2>&1 || { tail -30 $(TOP)/eco.log; exit 1; }
+ifneq ($(GRADE),)
+	$(TOP_ORFS) run $(call port_reference_run,SS)
+	$(TOP_ORFS) run $(call port_reference_run,FF)
+endif
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) > $(TOP)/eco.log 2>&1 || { tail -30 $(TOP)/eco.log; exit 1; }
 	cp $(TOP_RESULTS)/5_eco.odb $(TOP)/rast_top.eco.odb
 	$(call save_def,$(TOP)/rast_top.eco.odb,$@)
 	$(MAKE) --no-print-directory top-timing STAGE=eco
@@ -332,6 +370,9 @@ $(TOP_FINAL)/rast_top.gds: $(TOP)/final.sha $(TOP)/rast_top.eco.def
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }
 	mkdir -p $(TOP_FINAL)
 	for kind in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/rast_top.$$kind; done
+ifneq ($(GRADE),)
+	$(call final_extract,$(TOP_FINAL)/rast_top,$(TOP_CHECK_LEFS))
+endif
 	cp $(TOP_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory top-timing STAGE=final
 
@@ -344,7 +385,7 @@ TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl 
 	VIEW_SDC=$(CURDIR)/$(TOP_VIEWS)/rast_top.views.sdc
 top-views: $(TOP_VIEWS)/rast_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/rast_top_$(corner).lib)
 
-$(TOP_VIEWS)/rast_top.views.sdc: constraints/rast_top.func.sdc
+$(TOP_VIEWS)/rast_top.views.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -365,6 +406,9 @@ sources-check-top: top-final
 
 # release 1.2
 include eco/eco.mk
+
+# release 1.3: the 1.50 GHz grade
+include grade/grade.mk
 
 # hand-off set: the slice and release 1.2's top, the metal-only change of release 1.1's, with a manifest of sizes,
 # digests and the commit that marks each file as the same as in release 1.1's set or changed; release 1.1's own set
@@ -398,7 +442,7 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_ECO) flow/common/manifest.py 
 top-timing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE) \
 	STAGE_ODB=$(word 2,$(STAGE_FIELDS)).odb STAGE_SDC=$(word 2,$(STAGE_FIELDS)).sdc STAGE_TREE=$(if $(filter place,$(STAGE)),0,1) \
-	STAGE_PARASITICS=$(word 3,$(STAGE_FIELDS)) MODE_SDC=$(CURDIR)/constraints/rast_top.func.sdc \
+	STAGE_PARASITICS=$(word 3,$(STAGE_FIELDS)) MODE_SDC=$(CURDIR)/$(TOP_SDC) \
 	TIMING_REPORT=$(CURDIR)/$(TOP)/timing_$(STAGE) > $(TOP)/timing_$(STAGE).log 2>&1 || { tail -30 $(TOP)/timing_$(STAGE).log; exit 1; }
 	grep -E "^(slow|fast): setup|^cells " $(TOP)/timing_$(STAGE).log
 
@@ -412,7 +456,7 @@ HOLD_CORNER ?= fast
 top-hold-record:
 	mkdir -p $(HOLD_OUT)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_record.tcl RUN_LOG_NAME_STEM=hold_record CORNERS=$(HOLD_CORNER) \
-	VIEW_ODB=$(abspath $(HOLD_ODB)) VIEW_SPEF=$(if $(filter placement,$(HOLD_SPEF)),placement,$(abspath $(HOLD_SPEF))) MODE_SDC=$(CURDIR)/constraints/rast_top.func.sdc \
+	VIEW_ODB=$(abspath $(HOLD_ODB)) VIEW_SPEF=$(if $(filter placement,$(HOLD_SPEF)),placement,$(abspath $(HOLD_SPEF))) MODE_SDC=$(CURDIR)/$(TOP_SDC) \
 	HOLD_FACTS=$(abspath $(HOLD_OUT))/facts.tsv > $(HOLD_OUT)/facts.log 2>&1 || { tail -30 $(HOLD_OUT)/facts.log; exit 1; }
 	python3 flow/common/hold_record.py $(HOLD_OUT)/facts.tsv > $(HOLD_OUT)/record.txt
 	cat $(HOLD_OUT)/record.txt
@@ -477,3 +521,5 @@ xstate:
 FORCE:
 
 include checks/ci.mk
+include checks/dropin.mk
+include checks/correlation.mk

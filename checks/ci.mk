@@ -12,7 +12,8 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test signoff function-slice function-top function-eco layout-slice layout-top layout-eco route-drc-eco route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
 
 test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
-	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check
+	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check release-1.2-check \
+	grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv dropin-check
 
 function-top:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
@@ -37,6 +38,15 @@ layout-top: top-final
 # and frozen's check of the cells and the layers that the change must leave as they were.
 layout-eco: eco-layout eco-synth
 	signoff run signoff/rast_top_eco.toml --only frozen,placement,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco_layout
+
+# the 1.50 GHz grade's layouts, judged as release 1.2's levels are; the top's routing check is left to make signoff
+# for time, as for the ECO top, and CI has the router's DRC count of both levels
+.PHONY: grade-layout-slice grade-layout-top
+grade-layout-slice: grade-slice
+	signoff run signoff/rast_slice_1g50.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_grade_slice_layout
+
+grade-layout-top: grade-top eco-views
+	signoff run signoff/rast_top_1g50.toml --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_grade_top_layout
 
 # the router's own DRC count after the last detailed route of each level
 SLICE_ROUTE_DRC = $(BUILD)/slice/orfs/reports/asap7/rast_slice/base/5_eco_drc.rpt
@@ -84,15 +94,25 @@ floorplan-check-top: top-final
 flat-timing:
 	checks/run_flat_timing.sh $(CHECKS)/flat
 
-# every level from its sources, release 1.1's top and release 1.2's metal-only change of it, the whole sign-off of
-# each with the release bars, then the own checks; every step runs, and the target fails if any of them did
-signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff
-	status=0; \
-	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+# every level from its sources: release 1.1's top, release 1.2's metal-only change of it and the 1.50 GHz grade of
+# both levels, the whole sign-off of each with the release bars, then the own checks; the two slices are signed off
+# side by side, then the three tops, each top after its slice, whose report it reads; every step runs, and the
+# target fails if any of them did
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
+SIGNOFF_SIDE_JOBS ?= 5
+signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff grade-slice grade-top grade-handoff
+	status=0; mkdir -p $(SIGNOFF_LOGS); \
+	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/rast_slice_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice_1g50.log 2>&1 & grade=$$!; \
+	wait $$slice || status=1; wait $$grade || status=1; \
+	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top.log 2>&1 & top=$$!; \
+	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/rast_top_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_1g50.log 2>&1 & gradetop=$$!; \
+	wait $$top || status=1; wait $$eco || status=1; wait $$gradetop || status=1; \
+	for level in rast_slice rast_slice_1g50 rast_top rast_top_eco rast_top_1g50; do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing \
-	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing eco-timing; do \
+	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing eco-timing release-1.2-check \
+	  grade-checks grade-correlation; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

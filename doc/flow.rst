@@ -229,6 +229,68 @@ Every slice port is registered inside the slice, and its budget is the delay out
 
 The wire estimates take the platform's M4 and M5 values (about 0.02 kOhm and 0.18 fF per um), so 100 um of wire behind a BUFx4 adds about 60 ps. Coverage that goes to one of the top's coverage registers instead of a port needs less than the port path. Every hold budget is 0 ps. Inputs are driven by BUFx4f_ASAP7_75t_R and outputs drive 10 fF, as at the top. In the functional mode the scan ports carry the functional budgets (400 ps in, 450 ps out), and in the shift mode the functional ports keep theirs.
 
+Speed grade budgets
+-------------------
+
+The 1.50 GHz grade has a period of 666.667 ps and 20 ps of setup uncertainty, which leaves 646.7 ps for the two sides of a slice boundary path, 22.3 ps less than release 1.2's 669.0 ps. The cut is shared between the slice's side and the top's side of each path in proportion to the slack that each side had in release 1.2's sign-off at SS (build of commit 92bd142). The slice's side is the slack of the slice's own port paths against the 1.45 GHz budgets. The top's side is the slack of the whole path through the slice's timing view at the top, less the slice's side, which is what the top had left against the budget. A side without slack takes none of the cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 1.45 GHz budget
+     - Slack inside (ps)
+     - Slack outside (ps)
+     - Cut outside (ps)
+     - Grade budget
+     - Left inside
+   * - ``tile_left_*``, ``tile_right_*``
+     - 450 ps in
+     - 12.0
+     - 128.0
+     - 20.0
+     - 430 ps in
+     - 216.7 ps
+   * - ``prf_*``
+     - 400 ps in
+     - 61.0
+     - -32.0
+     - 0
+     - 400 ps in
+     - 246.7 ps
+   * - ``rst_n``
+     - 400 ps in
+     - 85.2
+     - 4.7
+     - 1.2
+     - 399 ps in
+     - 247.7 ps
+   * - ``cov_left_*``, ``cov_right_*``
+     - 450 ps out
+     - 64.9
+     - 23.8
+     - 6.0
+     - 444 ps out
+     - 202.7 ps
+   * - ``scan_in`` (func)
+     - 400 ps in
+     - 71.0
+     - -37.5
+     - 0
+     - 400 ps in
+     - 246.7 ps
+   * - ``scan_out`` (func)
+     - 450 ps out
+     - 75.4
+     - 43.8
+     - 8.2
+     - 442 ps out
+     - 204.7 ps
+
+Each figure is the least over the port class's bits. The two queue classes share one budget, which takes the smaller cut of the two (20.1 ps for ``tile_left_*``, 20.5 ps for ``tile_right_*``, rounded to 20). The coverage classes likewise take 6.0 ps, the cut of ``cov_left_*`` (``cov_right_*`` would take 7.1). The shift budgets (1500 ps) and the hold budgets (0 ps) do not depend on the core period and stay.
+
+At the top, the bounds on the ``clk`` and ``hclk`` crossings and on ``rst_n`` are one core period, 666.667 ps. The port budgets in ps are the specification's and stay. The scan ports keep 200 ps each way in the functional mode, since the top's side of the slice's ``scan_out`` path had 43.8 ps against its budget and takes 8.2 ps of the cut. The macros' extra setup margin in the top's ECO is added to the grade's 20 ps of setup uncertainty.
+
 Top constraints
 ---------------
 

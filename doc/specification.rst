@@ -285,3 +285,34 @@ Release 1.2 takes byte reads and halfword reads at even offsets on the AHB-Lite 
 
 In the RTL only the slave's ``refused`` changes. On the layout the change is made in metal alone on release 1.1's routed top, with three spare cells of the group beside the slave, and the slice is unchanged. The plan of the change (Release 1.2 change plan) gives the cone, the spares and the nets. The testbench notes (Barmouth-RAST testbench, Release 1.2) give the tests, which fail on the frozen slave. The ECO top is signed off with its own configuration, ``signoff/rast_top_eco.toml``, which also judges that no cell was added, removed, moved or resized and that no layer from V3 up changed.
 
+
+Speed grades
+------------
+
+Release 1.3 adds a 1.50 GHz grade beside release 1.2, which stays the product at 1.45 GHz. The grade has the same function, the RTL of release 1.2 (the frozen RTL with ``eco/release_1.2.patch`` applied), and the same outline, pins, supply straps and bump feed points, so that a chip takes either grade in the same place. It is a new implementation of both levels with its own constraints, synthesis, layout and views. Only the core clock and the figures derived from its period differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+     - 1.50 GHz grade
+   * - ``clk`` period (func)
+     - 689.655 ps
+     - 666.667 ps
+   * - ``clk`` setup uncertainty
+     - 20.7 ps
+     - 20 ps
+   * - bound on the ``clk`` and ``hclk`` crossings and on ``rst_n``
+     - 689.655 ps
+     - 666.667 ps
+   * - top power at SS on the workload
+     - 287.45 mW
+     - 297.36 mW
+   * - slice port budgets
+     - Barmouth-RAST flow, Slice port budgets
+     - Barmouth-RAST flow, Speed grade budgets
+
+The power bound is release 1.2's scaled with the clock (287.45 x 1.50 / 1.45). The SRAM figures of the Power section are not scaled, so the rest of the block may draw 185.36 mW instead of 175.45 mW. Every other target of this specification holds for the grade unchanged: the port budgets in ps, hold uncertainty, ``hclk`` at 800 MHz, shift at 200 MHz, insertion delay and skew, the SLVT share, static IR drop, the outline and channels, spare cells, full scan, and the testbench's throughput and queue latency figures.
+
+The grade's files carry the suffix ``_1g50``: ``constraints/rast_slice_1g50.func.sdc`` and ``constraints/rast_top_1g50.func.sdc``, the flow settings in ``flow/rast_slice_1g50`` and ``flow/rast_top_1g50``, the make targets in ``grade/grade.mk``, and the sign-off configurations ``signoff/rast_slice_1g50.toml`` and ``signoff/rast_top_1g50.toml`` with the limits of the same names. The shift constraints take no figure from the core period, so both grades read the same shift SDC. The grade is built under ``build/1g50``.

@@ -28,6 +28,11 @@ set core_area [expr {$area / $utilization}]
 set width [expr {$site_width * ceil(sqrt($core_area / $height_to_width) / $site_width)}]
 set height [expr {2 * $row_height * ceil($core_area / $width / (2 * $row_height))}]
 
+# the 1.50 GHz grade keeps release 1.2's core, so that the slice drops in where release 1.2's sits
+if {[info exists ::env(SLICE_CORE_SIZE)]} {
+  lassign $::env(SLICE_CORE_SIZE) width height
+}
+
 # die with room for the pins around the core
 set margin 1.08
 set die_width [expr {$width + 2 * $margin}]

@@ -108,6 +108,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 25
+export CLOCK_SETUP_UNCERTAINTY = 20.7
 export ECO_MACRO_MARGIN = 30
 export ECO_RECOVER_SLACK = 105
 # rounds of repair and routing at most, the first included; a further one runs only where an end is under

@@ -13,15 +13,41 @@ write_spef $::env(RESULTS_DIR)/5_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
+
+# port budgets with the reference pins of one-corner sessions
+# With both corners loaded, the constraints pick one reference pin for both, the register whose arrival strays
+# least from the mean at either corner, and read before the parasitics. Sign-off reads one corner a session. On the
+# grade's first layout the input ports' hold read 11 ps better here than at sign-off. Where PORT_REFERENCE_FILES is
+# set, each port's delays are set again, the hold side from a fast session's choice and the setup side from a slow one's.
+if {[env_var_exists_and_non_empty PORT_REFERENCE_FILES]} {
+  set ports {}
+  foreach file $::env(PORT_REFERENCE_FILES) {
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {\[get_ports \{([^\}]+)\}\]\s*$} $line -> port]} { lappend ports $port }
+    }
+    close $stream
+  }
+  set ports [lsort -unique $ports]
+  unset_input_delay [get_ports -quiet $ports]
+  unset_output_delay [get_ports -quiet $ports]
+  foreach file $::env(PORT_REFERENCE_FILES) { source $file }
+  puts "port reference: [llength $ports] ports"
+}
 report_worst_slack -max
 report_worst_slack -min
 
 # repair with margin
 # Sign-off read the routed top 15 to 19 ps worse than this extraction, at the coverage outputs of the east
 # slices and at a depth macro's enable, so setup is repaired to ECO_SETUP_MARGIN. The macros have typical views
-# only, so the paths into them get ECO_MACRO_MARGIN on top of the clock's 20.7 ps of setup uncertainty, here alone.
+# only, so the paths into them get ECO_MACRO_MARGIN on top of the clock's setup uncertainty, here alone.
 set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-set_clock_uncertainty -setup [expr {20.7 + $::env(ECO_MACRO_MARGIN)}] $macro_clock_pins
+set_clock_uncertainty -setup [expr {$::env(CLOCK_SETUP_UNCERTAINTY) + $::env(ECO_MACRO_MARGIN)}] $macro_clock_pins
+# On the grade's routed top sign-off read the SRAM inputs' hold up to 11 ps worse than the flow, more than any
+# other class, so where ECO_MACRO_HOLD_MARGIN is set the macros' inputs get it on top of the hold margin.
+if {[env_var_exists_and_non_empty ECO_MACRO_HOLD_MARGIN]} {
+  set_clock_uncertainty -hold [expr {$::env(CLOCK_HOLD_UNCERTAINTY) + $::env(ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+}
 remove_fillers
 global_route
 global_route -start_incremental
@@ -71,13 +97,19 @@ if {![llength $skew_cell]} {
   error "the skew buffer $::env(ECO_SKEW_CELL) is not in the libraries"
 }
 set skewed {}
+# In run 042d one buffer left u_front.u_setup.u_box.digit_two[27] 6.5 ps short, with 66.5 ps of launch slack and
+# 17.9 ps of hold. Where ECO_SKEW_ROUNDS is over 1, a register still short after the repair takes a further buffer in
+# front of the first, within the same launch and hold bounds.
+set skew_rounds [expr {[env_var_exists_and_non_empty ECO_SKEW_ROUNDS] ? $::env(ECO_SKEW_ROUNDS) : 1}]
+for {set skew_round 1} {$skew_round <= $skew_rounds} {incr skew_round} {
+set round_skewed {}
 foreach data_pin [all_registers -edge_triggered -data_pins] {
   set slack [get_property $data_pin slack_max]
   if {$slack eq "" || $slack >= $::env(ECO_SKEW_BELOW)} {
     continue
   }
   set register [get_cells -of_objects $data_pin]
-  if {[lsearch -exact $skewed [get_full_name $register]] >= 0} {
+  if {[lsearch -exact $round_skewed [get_full_name $register]] >= 0} {
     continue
   }
   set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
@@ -102,7 +134,13 @@ foreach data_pin [all_registers -edge_triggered -data_pins] {
   [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
   set_dont_touch $buffer
   lappend skewed [get_full_name $register]
+  lappend round_skewed [get_full_name $register]
 }
+if {$skew_round < $skew_rounds && [llength $round_skewed]} {
+  repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+}
+set skewed [lsort -unique $skewed]
 puts "useful skew: [llength $skewed] registers"
 
 # useful skew at the clock gates

@@ -49,12 +49,14 @@ endif
 
 # the grade's final parasitics, extracted by OpenROAD from the final DEF with the kit's rules and cut resistances
 # The router's own extraction read up to 11% more capacitance than sign-off's and merged long wires otherwise, so
-# that an SRAM read net read 41 ps faster (run 041). Sign-off extracts with OpenROAD.
+# that an SRAM read net read 41 ps faster (run 041). Sign-off extracts with OpenROAD. The SPEF's date is blanked, so
+# that a rebuild writes the same file.
 EXTRACT_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 define final_extract
 	EXTRACT_LEFS='$(2)' EXTRACT_DEF=$(1).def EXTRACT_SPEF=$(1).spef EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	EXTRACT_CUT_RESISTANCE='$(EXTRACT_CUT_RESISTANCE)' openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) \
 	flow/common/final_extract.tcl > $(1).spef.log 2>&1 || { tail -20 $(1).spef.log; exit 1; }
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $(1).spef
 endef
 
 # odb to def
@@ -234,7 +236,16 @@ clean-slice:
 	rm -rf $(SLICE) $(SLICE_SYNTH)
 
 # top sources: the slice stays a black box, the memories come from their Liberty
-TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rast_top.json"))["files"]))')
+TOP_DESIGN ?= designs/rast_top.json
+TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
+# the grade's top is release 1.2's patched copy, which it must never take from the frozen sources
+ifneq ($(GRADE),)
+ifeq ($(filter build/%,$(TOP_DESIGN)),)
+TOP_RTL = $(error the grade's top reads the patched copy's description, not $(TOP_DESIGN))
+else ifeq ($(wildcard $(TOP_DESIGN)),)
+TOP_RTL = $(error the grade's top reads $(TOP_DESIGN), which make eco-source writes)
+endif
+endif
 TOP_SYNTH = $(BUILD)/top/synth
 MEMORY_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 

@@ -3,8 +3,7 @@
 
 GRADE_NAME = 1g50
 GRADE_BUILD = $(BUILD)/$(GRADE_NAME)
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME) BUILD=$(GRADE_BUILD)
-GRADE_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/rast_top.json"))["files"]))' 2>/dev/null)
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME) BUILD=$(GRADE_BUILD) TOP_DESIGN=$(ECO_SRC)/rast_top.json
 
 .PHONY: grade-slice grade-top grade-slice-synth grade-top-synth grade-retime grade-designs
 
@@ -30,10 +29,10 @@ grade-slice: grade-designs
 
 # the top takes release 1.2's function, the frozen RTL with the change applied
 grade-top-synth: eco-source
-	$(GRADE_MAKE) TOP_RTL='$(GRADE_TOP_RTL)' top-synth
+	$(GRADE_MAKE) top-synth
 
 grade-top: eco-source grade-slice
-	$(GRADE_MAKE) TOP_RTL='$(GRADE_TOP_RTL)' top-final top-views
+	$(GRADE_MAKE) top-final top-views
 
 # release 1.2's final slice and ECO top timed at the grade's period, for the grade's plan: every endpoint's worst
 # path at SS and at FF, one corner a session, summed up by path class
@@ -58,14 +57,14 @@ grade-retime: flow/common/retime.tcl grade/path_classes.py
 # equivalence of both final netlists with the patched RTL, scan shift through every chain, four-state reset of
 # the patched RTL, flat timing through the slices, and the drop-in comparison with release 1.2
 .PHONY: grade-floorplan-check grade-route-drc grade-equiv grade-scan-shift grade-xstate grade-flat-timing grade-checks
-grade-floorplan-check:
+grade-floorplan-check: eco-source
 	status=0; \
 	$(GRADE_MAKE) floorplan-check-slice || status=1; \
 	$(GRADE_MAKE) floorplan-check-top || status=1; \
 	$(GRADE_MAKE) sources-check-top || status=1; \
 	exit $$status
 
-grade-route-drc:
+grade-route-drc: eco-source
 	status=0; \
 	$(GRADE_MAKE) route-drc-slice || status=1; \
 	$(GRADE_MAKE) route-drc-top || status=1; \
@@ -74,10 +73,10 @@ grade-route-drc:
 grade-equiv: eco-source
 	status=0; \
 	$(GRADE_MAKE) slice-equiv || status=1; \
-	$(GRADE_MAKE) TOP_RTL='$(GRADE_TOP_RTL)' equiv-check-top || status=1; \
+	$(GRADE_MAKE) equiv-check-top || status=1; \
 	exit $$status
 
-grade-scan-shift:
+grade-scan-shift: eco-source
 	status=0; \
 	$(GRADE_MAKE) slice-scan-shift || status=1; \
 	$(GRADE_MAKE) top-scan-shift || status=1; \

@@ -3,10 +3,11 @@
 usage: python3 runs/excerpt.py LOG CLONE HEADER > runs/signoff/release_COMMIT.txt
 
 LOG is the run's whole output, ending in a line 'EXIT <status>'; CLONE is the clone's root, whose build/ the run filled.
-The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the three sign-off runs (the slice,
-release 1.1's top and release 1.2's ECO top: checks, notes, figures, verdict), the drop of each net from their sign-off reports,
-the clock arrival items of both tops' sign-off reports (the reference of every port budget, at each corner), the own checks'
-result lines, the hand-off manifest's header and top lines and the pin summary of each level. The clone's paths are written as
+The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the five sign-off runs (release
+1.2's slice, release 1.1's top and release 1.2's ECO top, and the 1.50 GHz grade's slice and top: checks, notes, figures,
+verdict), the drop of each net from their sign-off reports, the clock arrival items of the three tops' sign-off reports (the
+reference of every port budget, at each corner), the own checks' result lines, the hand-off manifests' headers and top lines
+and the pin summary of each level. The clone's paths are written as
 build/. Anything that cannot be found stops the script, so an excerpt is never partial.
 """
 import json
@@ -32,7 +33,7 @@ if not lines or not re.fullmatch(r"EXIT \d+", lines[-1]):
 out = [f"# {header}", "# written by runs/excerpt.py from the run's log, both levels' sign-off reports and its hand-off set", ""]
 
 # the flow's own timing of each final layout, as the build printed it
-for level in ("slice", "top"):
+for level in ("slice", "top", "1g50/slice", "1g50/top"):
     marker = next((i for i, line in enumerate(lines) if line.startswith("grep -E") and f"build/{level}/timing_final.log" in line),
                   None)
     if marker is None or len(lines) < marker + 4 or not lines[marker + 3].startswith("cells "):
@@ -40,10 +41,10 @@ for level in ("slice", "top"):
     out.append(f"# the flow's timing of the final {level}, extracted parasitics")
     out += lines[marker + 1:marker + 4] + [""]
 
-# both sign-off runs, whole
-starts = [i for i, line in enumerate(lines) if re.match(r"signoff \S+: rast_(slice|top|top_eco) ", line)]
-if len(starts) != 3:
-    fail(f"{len(starts)} sign-off runs in the log, 3 expected")
+# every sign-off run, whole
+starts = [i for i, line in enumerate(lines) if re.match(r"signoff \S+: rast_(slice|top|top_eco|slice_1g50|top_1g50) ", line)]
+if len(starts) != 5:
+    fail(f"{len(starts)} sign-off runs in the log, 5 expected")
 for start in starts:
     end = next((i for i in range(start, len(lines)) if re.match(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)", lines[i])), None)
     if end is None:
@@ -59,10 +60,10 @@ def items(level, check, pattern, count):
     return [f"{item['status']:5} {item['name']}: {item['text']}" for item in found]
 
 
-for level in ("rast_slice", "rast_top", "rast_top_eco"):
+for level in ("rast_slice", "rast_top", "rast_top_eco", "rast_slice_1g50", "rast_top_1g50"):
     out.append(f"# the {level} sign-off report, check ir: the static drop of each net")
     out += items(level, "ir", r"drop/(VDD|VSS)", 2) + [""]
-for level in ("rast_top", "rast_top_eco"):
+for level in ("rast_top", "rast_top_eco", "rast_top_1g50"):
     out.append(f"# the {level} sign-off report, check clocks: port registers against the mean clock arrival, mode func")
     out += items(level, "clocks", r"port_skew/func/(SS|TT|FF)/(clk|hclk)", 6) + [""]
 
@@ -87,14 +88,15 @@ out.append(f"# own checks, their result lines; left out: {skipped} lines that pl
            " of the scan shift, one a chain, that its SCAN SHIFT line sums")
 out += own + [""]
 
-# hand-off set
-manifest = os.path.join(build, "handoff", "MANIFEST.txt")
-out.append("# build/handoff/MANIFEST.txt, its header and the top's files")
-manifest_lines = open(manifest).read().splitlines()
-top_lines = [line for line in manifest_lines if " rast_top/" in line]
-if len(manifest_lines) < 3 or not top_lines:
-    fail(f"no top files in {manifest}")
-out += manifest_lines[:2] + top_lines + [""]
+# hand-off sets
+for folder in ("handoff", "handoff_1g50"):
+    manifest = os.path.join(build, folder, "MANIFEST.txt")
+    out.append(f"# build/{folder}/MANIFEST.txt, its header and the top's files")
+    manifest_lines = open(manifest).read().splitlines()
+    top_lines = [line for line in manifest_lines if " rast_top/" in line]
+    if len(manifest_lines) < 3 or not top_lines:
+        fail(f"no top files in {manifest}")
+    out += manifest_lines[:2] + top_lines + [""]
 for level in ("rast_slice", "rast_top"):
     pins = os.path.join(build, "handoff", level, f"{level}.pins.txt")
     text = open(pins).read().splitlines()

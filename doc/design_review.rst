@@ -109,3 +109,43 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - The rule is dropped. Holding registers write at most once per cycle, the write buffer absorbs read collisions, and a registered hold from the buffers and the queue fill levels throttles the traversal.
      - Bench run with 100 rejected one-tile primitives in one tile (about one per cycle) and a 5-tile-wide box over two rows.
      - passes, bench run ``tiles``: 100 primitives in 99 cycles
+
+Release 1.3, the 1.50 GHz grade
+-------------------------------
+
+The grade's work order and its limits were read against the requirements and release 1.2's records before the work began, for faults that would make the order infeasible, contradictory or too kind. Each finding was fixed in the order or the limits before the work started. The last column gives the test or run of release 1.3 that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - high
+     - Release 1.2's layouts were to stay byte for byte as in run 040, but run 040 recorded no checksums and the GDS writer stamps dates, so the comparison had no baseline and no GDS could ever match.
+     - A generated SHA-256 list of release 1.2's final DEF, netlist and SPEF of each level, from run 040's clean build of 92bd142, is committed with its generator (``runs/release_1.2_digests.txt``), and the GDS files are compared with their date records masked.
+     - ``make release-1.2-check`` in ``make signoff`` and in CI, seen failing on a changed DEF byte and GDS byte (``runs/dropin_check_faults.rst``)
+   * - G2
+     - high
+     - The power goal was described as equal energy per cycle, but the per-macro SRAM figures (112 mW) are not scaled, so the bound gives the rest of the block 9.9 mW more, not 6.05 mW.
+     - The bound stays at 287.45 x 1.50 / 1.45 = 297.36 mW and is described as scaled with the clock, with the split written in the limits.
+     - sign-off ``goals`` on the grade's top
+   * - G3
+     - high
+     - Constraints derived from the core period (the crossing and reset bounds of 689.655 ps, the slice budgets split from 669.0 ps) would keep their 1.45 GHz values, or leave the whole 22.3 ps cut inside the slice.
+     - Every period-derived figure is derived again at 666.667 ps, with the derivation written down (Barmouth-RAST flow, Speed grade budgets), and the cut is shared by where the slack was.
+     - sign-off ``sdc`` and ``slack`` on both levels of the grade
+   * - G4
+     - high
+     - A pin summary gives each bus by edge, count and span, so reordered or re-spaced pins or moved M9 straps would pass a drop-in check built on it.
+     - The check compares the abstract LEF without obstructions exactly, the M8 and M9 special wiring and the feed points, and is seen to fail on a moved pin.
+     - ``make dropin-check`` (``runs/dropin_check_faults.rst``); it found the grade's first top with 23 scan pins placed elsewhere and its first slice 0.54 um taller (run 042)
+   * - G5
+     - high
+     - The correlation and the hold margin were to be measured on release 1.2's layouts, but the grade's clock tree differs, and a class could miss 3 ps by being listed.
+     - Measured again on the grade's first routed and final layouts, with the hold margin per class taken from them; a class over 3 ps is a missed target in the README's table.
+     - ``make grade-correlation`` and run 042

@@ -188,6 +188,38 @@ Release 1.2 changes the top in metal alone, as a routed block takes a late funct
 
    The placed slice of run 029.
 
+The 1.50 GHz grade
+------------------
+
+``grade/grade.mk`` builds the grade of both levels with the same targets and scripts under ``build/1g50``, by calling make again with ``GRADE=1g50``. The Makefile then reads the grade's functional SDCs and adds the grade's settings (``flow/rast_slice_1g50/config.mk``, ``flow/rast_top_1g50/config.mk``) after the level's own. The top is synthesized from the patched copy of release 1.2 (``make eco-source``), never from the frozen sources. Release 1.2's stages, settings and results are unchanged, and ``make release-1.2-check`` compares its final files with the digests of run 040.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Grade
+     - Reason
+   * - slice core
+     - release 1.2's, 95.796 x 71.82 um (``SLICE_CORE_SIZE``)
+     - the floorplan sized the core from the cell area and made the grade's slice 0.54 um taller
+   * - top pins
+     - placed at the floorplan from ``flow/rast_top_1g50/pins_release_1.2.txt``, written by ``flow/common/pin_list.py`` from release 1.2's abstract LEF
+     - the pin placer follows the cells and put 23 scan ports elsewhere
+   * - ECO port budgets
+     - reference pins of one-corner sessions on the routed top (``flow/common/port_reference.tcl``)
+     - with both corners loaded, the input ports' hold read 11 ps better than at sign-off
+   * - ECO hold margin
+     - 12 ps, and 8 ps more on the SRAM inputs (``ECO_MACRO_HOLD_MARGIN``)
+     - measured on the grade's routed top (run 042)
+   * - ECO useful skew
+     - up to two buffers in front of a register (``ECO_SKEW_ROUNDS``)
+     - one left the setup stage's ``u_box`` registers short
+   * - final parasitics
+     - extracted by OpenROAD from the final DEF with the kit's rules and cut resistances (``flow/common/final_extract.tcl``)
+     - the router's extraction read nets up to 41 ps faster than sign-off's (run 041)
+
+``make grade-retime`` times release 1.2's final layouts at the grade's period, and ``make grade-correlation`` times the grade's final layouts endpoint by endpoint against sign-off's ``slack`` check. ``make grade-checks`` runs the grade's own checks and ``make dropin-check`` compares its abstracts, supply straps and feed points with release 1.2's.
+
 Slice port budgets
 ------------------
 

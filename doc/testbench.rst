@@ -710,3 +710,8 @@ Two short checks stand beside the bench, each a make target whose script under `
 A netlist written from the placed top's DEF (``build/top/rast_top.place.def``) passed the top check in 8 s: 41 chains, the slices' 32 as above, the top's eight ``clk`` chains of 1,724 and 1,725 flip-flops and its ``hclk`` chain of 48, 65,892 flip-flops in all. The ``clk`` chains are longer than the 1,500 that the plan then gave.
 
 Each check failed on a planted fault in a copy under ``build/checks/``: a slice netlist with the SI of one flip-flop left open (the trace reports the chain open and 303 flip-flops on no chain; ``scan_out[2]`` never shows its pattern), one with the SI nets of two flip-flops of chains 1 and 3 swapped (both chains end at the other's ``scan_in`` and never show their patterns), one with the SE of one flip-flop tied low, which the trace cannot see (``scan_out[0]`` never shows its pattern), and ``rast_fine_pipe.sv`` without the reset of ``busy`` (every coverage ``valid`` unknown in 437 checked ``clk`` cycles).
+
+Release 1.3, the 1.50 GHz grade
+-------------------------------
+
+The grade carries release 1.2's function, so it takes release 1.2's testbench, model and cases unchanged: the top's from the patched copy under ``build/eco/src``, and the slice's, as for every release, through the top's bench at ``dut.u_slice_0``. Its design descriptions (``make grade-designs``, ``build/1g50/designs``) give ``clk`` a period of 0.666667 ns, so every bench run, the gate-level runs on the grade's synthesized and final netlists and the workload run that sign-off's ``power`` check reads all run the core clock at the grade's period. The throughput and queue latency figures are counted in cycles and do not depend on it. No test was added or changed for the grade.

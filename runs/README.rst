@@ -318,3 +318,63 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 29,916 and 75,238 (ECO: 0 added, 10 nets rerouted)
      - slice 7,246.8 die, 4,776.1 cells; top 205,704 die, 11,678 cells
      - ``040_release.rst``
+   * - 041
+     - both
+     - 92bd142 (run 040's build)
+     - correlation of the flow's final timing with sign-off's ``slack``, endpoint by endpoint
+     - top's worst port path: flow +17.9, sign-off +4.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``041_correlation.rst``
+   * - 042a
+     - both, 1.50 GHz grade
+     - 536c3d9 with the grade's first constraints and settings, uncommitted
+     - final; ``slack`` alone
+     - slice +10.1, top +0.7 (sign-off +9.7, +8.3)
+     - 0
+     - slice +8.5, top +11.9 (sign-off +8.4, +0.8)
+     -
+     - 0
+     - 29,417 and 76,125
+     - slice die 7,299.7 (outline from the cell area)
+     - ``042_grade_layouts.rst``
+   * - 042b
+     - top, 1.50 GHz grade
+     - 042a with one-corner port references in the ECO, uncommitted
+     - final; ``slack`` alone
+     - +0.6 (sign-off +8.1)
+     - 0
+     - +12.0 (sign-off +3.9)
+     -
+     - 0
+     - 76,185
+     -
+     - ``042_grade_layouts.rst``
+   * - 042d
+     - both, 1.50 GHz grade
+     - a683f72 without the second skew round
+     - final; slice signed off, top ``slack`` alone
+     - slice +10.0, top -6.5 (sign-off +14.9, -4.2)
+     - 0
+     - slice +7.1, top +12.0 (sign-off +7.1, +5.8)
+     -
+     - 0
+     - 29,492 and 76,214
+     - slice die 7,246.8
+     - ``042_grade_layouts.rst``
+   * - 042e
+     - top, 1.50 GHz grade
+     - a683f72
+     - final; ``slack`` alone, then a full sign-off run with ``--record``
+     - -3.0 (sign-off +9.4)
+     - 0
+     - +12.0 (sign-off +5.5)
+     -
+     - 0
+     - 76,217
+     - top die 205,704
+     - ``042_grade_layouts.rst``

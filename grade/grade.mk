@@ -126,3 +126,17 @@ grade-correlation:
 	  CORR_TOP_ODB=$(GRADE_BUILD)/top/final/rast_top.odb CORR_TOP_SPEF=$(GRADE_BUILD)/top/final/rast_top.spef \
 	  CORR_TOP_SDC=constraints/rast_top_$(GRADE_NAME).func.sdc CORR_TOP_OUT=$(GRADE_CORRELATION)/top || status=1; \
 	exit $$status
+
+# pictures of the grade's final slice and top
+.PHONY: grade-image
+grade-image: doc/images/rast_slice_1g50.png doc/images/rast_top_1g50.png
+
+doc/images/rast_slice_1g50.png: $(GRADE_SLICE)/final/rast_slice.def flow/common/save_image.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DEF=$< IMAGE=$@ $(SLICE_IMAGE) > $(GRADE_SLICE)/image_final.log 2>&1 || { tail -20 $(GRADE_SLICE)/image_final.log; exit 1; }
+
+doc/images/rast_top_1g50.png: $(GRADE_TOP)/final/rast_top.def flow/common/save_image.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=600 \
+	LAYOUT_LEF='$(filter-out $(SLICE_VIEWS)/rast_slice.lef,$(TOP_IMAGE_LEF)) $(GRADE_SLICE)/views/rast_slice.lef' \
+	openroad -no_init -threads 2 -exit flow/common/save_image.tcl > $(GRADE_TOP)/image_final.log 2>&1 || { tail -20 $(GRADE_TOP)/image_final.log; exit 1; }

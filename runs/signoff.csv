@@ -18,6 +18,25 @@ rast_slice,setup_slack_ns,0.012005
 rast_slice,synth_cells,25229
 rast_slice,timed_endpoints,26300
 rast_slice,wire_length_um,174893
+rast_slice_1g50,bench_pixel_tests_per_cycle,255.9
+rast_slice_1g50,bench_pixel_tests_per_cycle_disparity_0,255.9
+rast_slice_1g50,bench_pixel_tests_per_cycle_disparity_110,160
+rast_slice_1g50,bench_pixel_tests_per_cycle_disparity_27,239.2
+rast_slice_1g50,bench_pixel_tests_per_cycle_disparity_55,205.4
+rast_slice_1g50,bench_pixel_tests_per_cycle_one_tile,255.7
+rast_slice_1g50,bench_pixel_tests_per_cycle_vertical_bar,256.1
+rast_slice_1g50,cell_area_um2,4761.54
+rast_slice_1g50,core_area_um2,6880.07
+rast_slice_1g50,die_area_um2,7246.78
+rast_slice_1g50,excepted_endpoints,0
+rast_slice_1g50,exceptions,2
+rast_slice_1g50,hold_slack_ns,0.007051
+rast_slice_1g50,period_ns,0.666667
+rast_slice_1g50,power_mw,6.55239
+rast_slice_1g50,setup_slack_ns,0.014909
+rast_slice_1g50,synth_cells,25008
+rast_slice_1g50,timed_endpoints,26300
+rast_slice_1g50,wire_length_um,178466
 rast_top,bench_pixel_tests_per_cycle,255.9
 rast_top,bench_pixel_tests_per_cycle_disparity_0,256
 rast_top,bench_pixel_tests_per_cycle_disparity_110,160.5
@@ -38,6 +57,26 @@ rast_top,setup_slack_ns,0.00407
 rast_top,synth_cells,54046
 rast_top,timed_endpoints,74758
 rast_top,wire_length_um,1.63835e+06
+rast_top_1g50,bench_pixel_tests_per_cycle,255.8
+rast_top_1g50,bench_pixel_tests_per_cycle_disparity_0,255.9
+rast_top_1g50,bench_pixel_tests_per_cycle_disparity_110,160
+rast_top_1g50,bench_pixel_tests_per_cycle_disparity_27,239.2
+rast_top_1g50,bench_pixel_tests_per_cycle_disparity_55,205.4
+rast_top_1g50,bench_pixel_tests_per_cycle_one_tile,255.7
+rast_top_1g50,bench_pixel_tests_per_cycle_vertical_bar,256.1
+rast_top_1g50,cell_area_um2,11666.5
+rast_top_1g50,core_area_um2,201696
+rast_top_1g50,die_area_um2,205704
+rast_top_1g50,excepted_endpoints,292
+rast_top_1g50,exceptions,14
+rast_top_1g50,hold_slack_ns,0.005518
+rast_top_1g50,max_delays_ns,5.66667
+rast_top_1g50,period_ns,0.666667
+rast_top_1g50,power_mw,291.764
+rast_top_1g50,setup_slack_ns,0.009416
+rast_top_1g50,synth_cells,54376
+rast_top_1g50,timed_endpoints,74752
+rast_top_1g50,wire_length_um,1.63487e+06
 rast_top_eco,bench_pixel_tests_per_cycle,255.8
 rast_top_eco,bench_pixel_tests_per_cycle_disparity_0,256
 rast_top_eco,bench_pixel_tests_per_cycle_disparity_110,160.5

@@ -96,8 +96,9 @@ flat-timing:
 
 # every level from its sources: release 1.1's top, release 1.2's metal-only change of it and the 1.50 GHz grade of
 # both levels, the whole sign-off of each with the release bars, then the own checks; the two slices are signed off
-# side by side, then the three tops, each top after its slice, whose report it reads; every step runs, and the
-# target fails if any of them did
+# side by side, then the tops, each after its slice, whose report it reads; every step runs, and the target fails if
+# any of them did. Three top sign-offs side by side ran out of the machine's 47 GB in run 043, and the kernel ended
+# the ECO top's, so release 1.1's top and the grade's run side by side and the ECO top's after them.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 SIGNOFF_SIDE_JOBS ?= 5
 signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff grade-slice grade-top grade-handoff
@@ -106,9 +107,9 @@ signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout 
 	signoff run signoff/rast_slice_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice_1g50.log 2>&1 & grade=$$!; \
 	wait $$slice || status=1; wait $$grade || status=1; \
 	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top.log 2>&1 & top=$$!; \
-	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/rast_top_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_1g50.log 2>&1 & gradetop=$$!; \
-	wait $$top || status=1; wait $$eco || status=1; wait $$gradetop || status=1; \
+	wait $$top || status=1; wait $$gradetop || status=1; \
+	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/rast_top_eco.log 2>&1 || status=1; \
 	for level in rast_slice rast_slice_1g50 rast_top rast_top_eco rast_top_1g50; do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing \
 	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing eco-timing release-1.2-check \

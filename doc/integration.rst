@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. The set is that of release 1.2 (commit 92bd142): release 1.1's top with a metal-only change of its AHB slave. Every figure here comes from run 040, ``make signoff`` in a clean clone of 92bd142 (``runs/040_release.rst``, excerpt ``runs/signoff/release_040.txt``), unless another run is named. Figures that release 1.2 keeps from release 1.1 (the clock tree, the port budgets' means, the drop, the power split) were measured again there on the ECO top and equal those of release 1.1's run 038 where these notes name that run. The sections after the hand-off set say what changed in release 1.2 and from release 1.0. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
+Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. The set is that of release 1.2 (commit 92bd142): release 1.1's top with a metal-only change of its AHB slave. Every figure here comes from run 040, ``make signoff`` in a clean clone of 92bd142 (``runs/040_release.rst``, excerpt ``runs/signoff/release_040.txt``), unless another run is named. Figures that release 1.2 keeps from release 1.1 (the clock tree, the port budgets' means, the drop, the power split) were measured again there on the ECO top and equal those of release 1.1's run 038 where these notes name that run. The sections after the hand-off set say what changed in release 1.2, what the 1.50 GHz grade of release 1.3 adds, and what changed from release 1.0. Every other section describes release 1.2. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
 
 Hand-off set
 ------------
@@ -74,7 +74,7 @@ The 1.50 GHz grade (release 1.3)
 
 Release 1.3 adds a faster grade beside release 1.2: the same function, footprint, pins and supplies, with ``clk`` at 1.50 GHz (666.667 ps). Release 1.2 stays the product at 1.45 GHz, and its set is unchanged. ``make grade-handoff`` gathers the grade's set into ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice``, with the same file names as release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The grade's functional SDCs are ``constraints/rast_top_1g50.func.sdc`` and ``constraints/rast_slice_1g50.func.sdc``, and stand in the set as ``rast_top.func.sdc`` and ``rast_slice.func.sdc``. The shift SDCs are release 1.2's.
 
-* The same as release 1.2: the outline, every signal pin's layer and rectangle, the supply pins, the M8 and M9 straps and the bump feed points (``make dropin-check`` compares the abstract LEFs without obstructions, the M8 and M9 special wiring and the feed points exactly), the resets, the clear sequence, the scan chains and the AHB-Lite timing. The pin summaries and both shift SDCs equal release 1.2's byte for byte.
+* The same as release 1.2: the outline, every signal pin's layer and rectangle, the supply pins, the M8 and M9 straps and the bump feed points (``make dropin-check`` compares the abstract LEFs without obstructions, the M8 and M9 special wiring and the feed points exactly), the resets, the clear sequence, the scan chains and the AHB-Lite timing. Both abstract LEFs, both pin summaries and both shift SDCs equal release 1.2's byte for byte (run 043's manifest).
 * Belonging to the grade alone: every GDS, netlist, SPEF and Liberty model of both levels, the register file port report and the functional SDCs. The grade's Liberty models carry the grade's slices and must not be mixed with release 1.2's. The grade's SPEFs are extracted by OpenROAD, as sign-off extracts, and release 1.2's by the router.
 * Clock arrival of the grade, timed flat (flat timing check): at SS 473.7 ps earliest, 509.3 ps mean and 555.3 ps latest to the 66,318 clock pins, skew 81.6 ps; at TT 366.9, 391.2 and 426.0 ps; at FF 305.3, 326.9 and 355.8 ps. ``hclk`` reaches its 48 flip-flops at 26.8, 76.2 and 90.6 ps at SS.
 * Port budgets are the specification's in ps, counted from the mean clock arrival at the port registers that sign-off measures on the grade's top (see the README's table of the grade for each corner).

@@ -378,3 +378,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 76,217
      - top die 205,704
      - ``042_grade_layouts.rst``
+   * - 043
+     - both, and both of the grade
+     - 0315f14
+     - release 1.3: ``make signoff`` from a clean clone; SIGNOFF PASS with ``--release`` on four levels, the ECO top's sign-off killed for want of memory (exit 2); 043b: the ECO top's sign-off alone in the same clone, SIGNOFF PASS
+     - grade: slice +14.9, top +9.4 (sign-off); release 1.2 as run 040
+     - 0
+     - grade: slice +7.1, top +5.5 (sign-off); release 1.2 as run 040
+     -
+     - 0
+     - grade: 29,492 and 76,217
+     - grade: slice 7,246.8 die, 4,761.5 cells; top 205,704 die, 11,666 cells
+     - ``043_release.rst``

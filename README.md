@@ -1,6 +1,6 @@
 # Barmouth-RAST
 
-Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASAP7 as a two-level macro with a 1.45 GHz core clock. The top level `rast_top` takes one primitive per cycle, bounds both views as one disparity-widened region, walks it one 16x16 tile per cycle, rejects tiles against coarse depth (eight 256x256 SRAM macros) and queues the survivors per slice and view (sixteen 256x128 macros). Eight instances of the hardened slice `rast_slice` test one 4x4 pixel group per view per cycle each, 256 pixel tests per cycle in all, and send coverage to the shader clusters. Software controls the block over AHB-Lite on an asynchronous 800 MHz clock.
+Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASAP7 as a two-level macro with a 1.45 GHz core clock, and in a second grade at 1.50 GHz. The top level `rast_top` takes one primitive per cycle, bounds both views as one disparity-widened region, walks it one 16x16 tile per cycle, rejects tiles against coarse depth (eight 256x256 SRAM macros) and queues the survivors per slice and view (sixteen 256x128 macros). Eight instances of the hardened slice `rast_slice` test one 4x4 pixel group per view per cycle each, 256 pixel tests per cycle in all, and send coverage to the shader clusters. Software controls the block over AHB-Lite on an asynchronous 800 MHz clock.
 
 ![routed top](doc/images/rast_top.png)
 
@@ -8,7 +8,61 @@ The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the 
 
 ## Status
 
-**Release 1.2** is commit 92bd142; the commits after it add documents, run records, and the picture of the change with its make target (`make eco-image`, `doc/images/rast_top_eco.png`). It takes byte reads and halfword reads at even offsets on the AHB-Lite slave, which releases 1.0 and 1.1 refuse with ERROR (Barmouth-RAST interface, AHB-Lite registers), and it is made as a production block takes a late functional fix: release 1.1's RTL, scripts and database stay as they are, the change is one patch in `eco/` that make applies to a copy of the sources, and release 1.1's routed top is changed in its metal layers only, on spare cells. The slice does not change. `make signoff` in a clean clone of commit 92bd142 rebuilt the slice and release 1.1's top from the RTL to GDS, then the ECO top from release 1.1's final database, wrote the hand-off set from the ECO top, and the sign-off command gave **SIGNOFF PASS** with `--release` on the slice, on release 1.1's top and on the ECO top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 040, `runs/040_release.rst`, excerpt `runs/signoff/release_040.txt`); every own check passed. The change's cone, spares and layout tries are in `eco/plan.rst` and `runs/039_eco_layout.rst`. Every figure below comes from run 040 unless another run is named. What a chip integrator needs is in `doc/integration.rst`.
+**Release 1.3** (in sign-off) adds to release 1.2 at 1.45 GHz, which stays as it is, a 1.50 GHz grade of both levels with the same function, footprint, pins and supplies (Barmouth-RAST specification, Speed grades). The grade is a new layout of release 1.2's RTL (the frozen RTL with `eco/release_1.2.patch`) with its own constraints, synthesis, layout and views under `build/1g50` (`grade/grade.mk`, plan `grade/plan.rst`, layouts `runs/042_grade_layouts.rst`). `make signoff` in a clean clone of commit 0315f14 (run 043, `runs/043_release.rst`) rebuilt release 1.2 and the grade, and the sign-off command gave **SIGNOFF PASS** with `--release` on release 1.2's slice and release 1.1's top and on the grade's slice and top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending`; every own check of both passed, and release 1.2's final DEF, netlist, SPEF and date-masked GDS of every level equal the digests of run 040's build (`make release-1.2-check`, `runs/release_1.2_digests.txt`). The run exited with 2, because the kernel ended the ECO top's sign-off for want of memory while three top sign-offs ran side by side; run alone in the same clone from the same build (043b), the ECO top's sign-off gave SIGNOFF PASS. Commit 8643655 runs at most two top sign-offs side by side. Release 1.3 is therefore **not declared**: every level of it has passed sign-off with the release bars in one clean clone, but no single `make signoff` has yet passed whole. Run 044 of 8643655 was started and stopped by hand after its two slices had passed, since it could not end before this landing; a whole run of 8643655 is the first step of the next work. The grade's figures below come from run 043; release 1.2's from run 040, whose layouts run 043 rebuilt byte for byte.
+
+### The 1.50 GHz grade against release 1.2
+
+| Figure | Release 1.2 (92bd142, run 040) | Grade (0315f14, run 043) | Target |
+|---|---|---|---|
+| Core clock | 689.655 ps, 20.7 ps setup uncertainty | 666.667 ps, 20 ps | 1.50 GHz |
+| Slice setup at SS / hold at FF, sign-off | +12.0 / +7.2 ps | +14.9 / +7.1 ps | above 0: **met** |
+| Top setup at SS / hold at FF, sign-off | +4.1 / +4.0 ps | +9.4 / +5.5 ps | above 0: **met** |
+| Flat timing, setup at SS / hold at FF | +8.5 / +7.3 ps | +9.4 / +0.2 ps (hold: `scan_in[35]` into the chain head `u_front.u_alloc.g_ring[7].pending[0]`, +7.4 ps at sign-off) | above 0: **met** |
+| Top power at SS, workload | 286.66 mW | 291.76 mW | at most 297.36: **met** |
+| Power split: the top's own instances by Liberty (SRAMs, clock network, flip-flops, other logic) | 123.24 mW (97.08, 12.21, 9.59, 4.35), release 1.1's split | 127.35 mW (100.43, 12.16, 9.97, 4.79) | |
+| Power split: eight slices at their own run's figure, the specification's SRAM figures | 51.85 mW (6.48 each), 112 mW | 52.42 mW (6.55 each), 112 mW | |
+| SLVT share, top / slice | 16.0% / 12.2% | 23.0% / 11.7% | at most 28%: **met** |
+| Final cells, top / slice (flow count) | 75,238 / 29,916 | 76,217 / 29,492 | |
+| Cell area, top / slice | 11,677.9 / 4,776.1 um^2 | 11,666 / 4,761.5 um^2 | |
+| Insertion delay, latest at SS (flat) | 567.1 ps | 555.3 ps (mean 509.3) | at most 650 ps: **met** |
+| Skew at SS (flat) | 102.6 ps | 81.6 ps | at most 120 ps: **met** |
+| Static IR drop at SS, top / slice | 1.67% VDD, 1.41% VSS / 0.35% | 1.70% VDD, 1.43% VSS / 0.34% | 2.25% / 0.75%: **met** |
+| Signal wire length, top / slice | 1.6385e6 / 174,893 um | 1.6349e6 / 178,466 um | |
+| Port budget reference, mean clock arrival at the port registers, `clk` SS / TT / FF | 490.4 / 377.9 / 315.9 ps | 486.0 / 374.2 / 312.5 ps | |
+| Pixel tests per cycle, workload | 255.8 | 255.8 | at least 230: **met** |
+| Outline, pins, M8 and M9 straps, feed points | | equal to release 1.2's (`make dropin-check`) | drop-in: **met** |
+
+What changed in the flow for the grade, and the report that led to each change (Barmouth-RAST flow, The 1.50 GHz grade; `runs/041_correlation.rst`, `runs/042_grade_layouts.rst`):
+
+- Constraints at 666.667 ps: the crossing and reset bounds are one period, and the slice's port budgets share the 22.3 ps cut between the slice and the top by where release 1.2's sign-off slack was (Barmouth-RAST flow, Speed grade budgets).
+- The ECO times the port budgets with the reference pins that one-corner sessions choose on the routed top. In 042a the flow, with both corners loaded, read the input ports' hold 11 ps better than sign-off, which read +0.8 ps.
+- The ECO's hold margin stays 12 ps, and the SRAM inputs get 8 ps more. On 042b's routed top the flow read hold better than sign-off by up to 11.3 ps on SRAM inputs and at most 9.9 ps in every other class.
+- The top's pins are placed at the floorplan from a list of release 1.2's pins, and the slice keeps release 1.2's core. The drop-in check found 23 scan pins moved and a slice 0.54 um taller.
+- A second skew buffer may go in front of a register that one leaves short. In 042d sign-off read -4.2 ps on the setup stage's `u_box`, an all-SLVT path of 603 ps.
+- The final parasitics of the grade are extracted by OpenROAD, as sign-off extracts. The router's extraction read nets up to 41 ps faster than sign-off's (run 041).
+
+### Correlation of the flow with sign-off on the grade's final layouts
+
+`make grade-correlation` times sign-off's 50 worst setup endpoints at SS, its 50 worst hold endpoints at FF and the 10 worst of each class in the router, one corner a session, on the final database and the final SPEF, with the parasitics read before the constraints as the grade's ECO reads its port budgets. The figure is the flow's slack less sign-off's, worst and over the class (run 043; the tables are in `runs/043_release.rst`). The target is every endpoint within 3 ps.
+
+| Level | Class | Setup at SS | Hold at FF | Target |
+|---|---|---|---|---|
+| top | strip | -3.3 ps (1 endpoint over 3 ps) | +0.1 ps | setup **missed** |
+| top | SRAM | -0.2 ps | +0.9 ps | met |
+| top | slice pins | -0.3 ps | -30.2 ps (3 endpoints over 3 ps) | hold **missed** |
+| top | ports | -0.4 ps | +0.6 ps | met |
+| top | scan | -0.3 ps | +0.6 ps | met |
+| top | other | -3.9 ps (7 endpoints over 3 ps) | -0.1 ps | setup **missed** |
+| slice | register file | +0.5 ps | -0.1 ps | met |
+| slice | fine evaluators | -5.4 ps (1 endpoint over 3 ps) | -2.7 ps | setup **missed** |
+| slice | coverage | -24.8 ps (10 endpoints) | 0.0 ps | setup **missed** |
+| slice | ports | +0.5 ps | -2.4 ps | met |
+| slice | scan | -24.8 ps (4 endpoints) | 0.0 ps | setup **missed** |
+| slice | other | -4.1 ps (1 endpoint) | 0.0 ps | setup **missed** |
+
+Every miss reads the path worse in the flow than at sign-off. The slice's coverage and scan outputs and the top's slice pins in hold differ in the router's timer, not in the parasitics: with sign-off's SPEF loaded the router reads the same, and for an output delay with a reference pin the router takes the reference register's early arrival in the setup check (run 041). The 3 to 5 ps misses lie in the remainder, mostly clock reconvergence pessimism removal (up to 7.7 ps on the top). The ECO itself repairs on the router's own extraction, whose differences it covers with the margins above.
+
+**Release 1.2** is commit 92bd142; the commits after it add documents, run records, and the picture of the change with its make target (`make eco-image`, `doc/images/rast_top_eco.png`). It takes byte reads and halfword reads at even offsets on the AHB-Lite slave, which releases 1.0 and 1.1 refuse with ERROR (Barmouth-RAST interface, AHB-Lite registers), and it is made as a production block takes a late functional fix: release 1.1's RTL, scripts and database stay as they are, the change is one patch in `eco/` that make applies to a copy of the sources, and release 1.1's routed top is changed in its metal layers only, on spare cells. The slice does not change. `make signoff` in a clean clone of commit 92bd142 rebuilt the slice and release 1.1's top from the RTL to GDS, then the ECO top from release 1.1's final database, wrote the hand-off set from the ECO top, and the sign-off command gave **SIGNOFF PASS** with `--release` on the slice, on release 1.1's top and on the ECO top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 040, `runs/040_release.rst`, excerpt `runs/signoff/release_040.txt`); every own check passed. The change's cone, spares and layout tries are in `eco/plan.rst` and `runs/039_eco_layout.rst`. The release 1.2 and release 1.1 tables and the table of targets below come from run 040 unless another run is named; run 043 rebuilt the same layouts, and the grade's figures against every target are in its table above. What a chip integrator needs is in `doc/integration.rst`.
 
 The RTL was frozen at commit 2bce7c6 (its outline is derived in Barmouth-RAST specification, Outline at RTL freeze). Commit 0b5a2fc later changed only simulation assertions in `rtl/`, and both levels' synthesized netlists stayed the same. `rtl/`, `tb/`, `tests/` and `designs/` are now in the lock and have not changed since; release 1.2's RTL is the frozen RTL with `eco/release_1.2.patch` applied.
 
@@ -102,9 +156,17 @@ The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW i
 | Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl`; `rtl`'s report rests 2 of 52,254 compare points on 20,000 random cycles (`u_front.u_tile_test.first_pass[0]` and `[1]`), so its part is not a full proof | equivalence check; sign-off |
 | Hand-off | GDS, LEF, SS and FF models, register file port report | in `build/handoff/rast_slice` | in `build/handoff/rast_top`, with TT models and pin summaries | `make handoff`, manifest |
 
-**Closed:** release 1.2's narrow AHB reads as a patch on a copy of the frozen sources, with their tests failing on the frozen slave, and as a metal-only change of release 1.1's routed top (three spare cells, ten nets, M1 to M3), signed off with its own configuration, its goals and the own checks; the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes; release 1.1's three bounds (hold cells, final top cells, top power), with the record of release 1.0's hold cells that led to the change.
+**Closed:** release 1.3's 1.50 GHz grade of both levels, signed off with the release bars in run 043, drop-in for release 1.2 by the exact comparison of abstracts, supply straps and feed points, with every own check of release 1.2 run on it, and release 1.2 rebuilt byte for byte beside it; the correlation tool and its records; release 1.2's narrow AHB reads as a patch on a copy of the frozen sources, with their tests failing on the frozen slave, and as a metal-only change of release 1.1's routed top (three spare cells, ten nets, M1 to M3), signed off with its own configuration, its goals and the own checks; the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes; release 1.1's three bounds (hold cells, final top cells, top power), with the record of release 1.0's hold cells that led to the change.
 
 **Open:** nothing is listed in `signoff/pending`. These limits stand and are written down where they apply:
+
+- Release 1.3 is not declared: run 043's `make signoff` exited with 2 when the ECO top's sign-off was killed for want of memory, which run 043b then passed alone; the fixed target (8643655) has not run whole.
+
+- The grade misses the correlation target of 3 ps in five classes, each on the side where the flow reads worse than sign-off (table above): the slice's coverage and scan outputs by 24.8 ps and the top's slice pins in hold by 30.2 ps, through the router's timer; the top's strip and other classes, the slice's fine evaluators and other class by 3.3 to 5.4 ps.
+- The grade's flat hold at FF is +0.2 ps, on the top's `scan_in[35]` into its chain head in the functional mode, against the flat check's own mean-arrival reference; sign-off reads that path at +7.4 ps. The grade's top keeps +5.5 ps of hold at sign-off, on a depth macro's write data.
+- The grade's ECO repairs on the router's own extraction, not on the final OpenROAD SPEF, and covers the difference with the measured margins; the ECO's view was compared with sign-off on the 200 worst hold endpoints of one layout (042b), not endpoint by endpoint on the final layout.
+- The grade's first layouts (042a) were made before the grade's plan was written, with release 1.2's settings; the plan was checked against them.
+- CI with the grade passed in 63.4 minutes beside run 043 and a sign-off run, over the 60 minutes that it should stay under alone; it was not timed alone (`runs/043_release.rst`).
 
 - Release 1.2's new wires lie partly outside the DRC windows that sign-off drew: one window covers the spare group and the lower part of the wires, and the slave's end of them (x = 2 to 5 um, y = 70 to 75 um) is judged by the router's own DRC count alone (`runs/039_eco_layout.rst`).
 - The patched bench reads lane 3 of every register only as zero (no count reaches 2^24 in a short run) and sends narrow reads only as NONSEQ transfers (`doc/testbench.rst`, Release 1.2).
@@ -122,12 +184,12 @@ The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW i
 
 The release is the commit above; nothing built is committed. From a clean clone:
 
-    make signoff     # both levels from the RTL to GDS, release 1.2's metal-only change of the top, their views,
-                     # the register file report, the hand-off set, the sign-off command with --release on the slice,
-                     # release 1.1's top and the ECO top, then the own checks
+    make signoff     # both levels from the RTL to GDS, release 1.2's metal-only change of the top, the 1.50 GHz grade
+                     # of both levels, their views, the register file reports, both hand-off sets, the sign-off command
+                     # with --release on release 1.2's three levels and the grade's two, then the own checks of both
     make handoff     # only the hand-off set, from what the build holds (building what is missing)
 
-`make handoff` writes, for each level, into `build/handoff/rast_top` (release 1.2's ECO top) and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into `build/handoff_release_1.1`, and the manifest marks each file of release 1.2 as the same as there or changed. Run 040 took 108 minutes at 8 threads on this machine's 15 cores, with an empty `build/`. `doc/integration.rst` says how each view was made and which of them this repository reads.
+`make handoff` writes, for each level, into `build/handoff/rast_top` (release 1.2's ECO top) and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into `build/handoff_release_1.1`, and the manifest marks each file of release 1.2 as the same as there or changed. `make grade-handoff` gathers the grade's set in the same form into `build/handoff_1g50`, with a manifest that marks each file as the same as release 1.2's or changed. Run 043 took 127 minutes on this machine's 15 cores, with an empty `build/`, layouts at 8 threads and the sign-off runs at 5 threads each, with three tops side by side, which ran out of memory (see Status). `doc/integration.rst` says how each view was made and which of them this repository reads.
 
 ## Layout of the repository
 
@@ -135,6 +197,7 @@ The release is the commit above; nothing built is committed. From a clean clone:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rast_pkg.sv` holds the sizes and layouts |
 | `tb/`, `tests/` | top-level testbench and reference model, unit testbenches, test cases, simulation models of the SRAMs and the clock gate |
+| `grade/` | the 1.50 GHz grade: its make targets, plan, design description writer and path classes |
 | `eco/` | release 1.2: the patch of the change, its plan, the spare connection list, the cone target, the design description writer, the endpoint comparison |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pin, power-grid, scan, clock-tree and ECO scripts of both levels, and the hand-off scripts (manifest, pin summary, feed points) |
@@ -148,7 +211,7 @@ The release is the commit above; nothing built is committed. From a clean clone:
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, KLayout, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` is made on first use.
 
-    make test            # the CI test: function, both levels to GDS, the top's hand-off views, layout and early sign-off, own checks, and release 1.2's function, layout stage, layout checks and equivalence
+    make test            # the CI test: function, both levels to GDS, the top's hand-off views, layout and early sign-off, own checks, release 1.2's function, layout stage, layout checks, equivalence and digests, and the grade's layouts with their layout checks, equivalence and drop-in comparison
     make slice-final     # slice to GDS
     make slice-views     # slice LEF, Liberty and merge GDS for the top
     make top-final       # top to GDS, with its netlist, SDC and SPEF
@@ -161,5 +224,10 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
     make eco-layout      # the metal-only change of release 1.1's final top, into build/eco/final
     make eco-views       # the ECO top's LEF and Liberty models
     make eco-checks      # the own checks of the ECO top; eco-timing compares release 1.1's worst endpoints
+    make grade-slice     # the 1.50 GHz grade's slice to GDS and views, under build/1g50
+    make grade-top       # the grade's top to GDS and views
+    make grade-checks    # the grade's own checks and the drop-in comparison with release 1.2
+    make grade-correlation  # the flow against sign-off on the grade's final layouts, endpoint by endpoint
+    make release-1.2-check  # release 1.2's final files against the digests of run 040
 
 The CI entry point `.ci/run` installs what it uses and calls `make test`.

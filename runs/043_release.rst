@@ -60,3 +60,5 @@ Correlation of the grade's final layouts (``make grade-correlation``, the flow's
 Cell and net parts are 0.0 in every class: the flow's final SPEF is OpenROAD's, as sign-off's. The differences sit in the remainder (clock reconvergence pessimism removal up to 14.6 ps on the slice and 7.7 ps on the top) and, for the slice's outputs and the top's slice pins, in the router's timer, which reads them the same with sign-off's SPEF.
 
 CI (``.ci/run`` with an empty HOME in a clean clone of 92568b3, whose tests are those of 0315f14) passed in 3,806 s, 63.4 minutes, beside the grade top's ``--record`` run and then run 043. It was not timed alone.
+
+CI of 8643655 (``.ci/run`` with an empty HOME in a clean clone) passed in 3,776 s, 62.9 minutes. Its first 36 minutes ran beside the mutant and DRC checks of run 043b at 3 threads, and the rest alone. Both figures are over the 60 minutes that CI should stay under alone, which is a missed target of this release.

@@ -166,7 +166,7 @@ The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW i
 - The grade's flat hold at FF is +0.2 ps, on the top's `scan_in[35]` into its chain head in the functional mode, against the flat check's own mean-arrival reference; sign-off reads that path at +7.4 ps. The grade's top keeps +5.5 ps of hold at sign-off, on a depth macro's write data.
 - The grade's ECO repairs on the router's own extraction, not on the final OpenROAD SPEF, and covers the difference with the measured margins; the ECO's view was compared with sign-off on the 200 worst hold endpoints of one layout (042b), not endpoint by endpoint on the final layout.
 - The grade's first layouts (042a) were made before the grade's plan was written, with release 1.2's settings; the plan was checked against them.
-- CI with the grade passed in 63.4 minutes beside run 043 and a sign-off run, over the 60 minutes that it should stay under alone; it was not timed alone (`runs/043_release.rst`).
+- CI with the grade is over the 60 minutes that it should stay under alone: it passed in 63.4 minutes on 92568b3 beside run 043, and in 62.9 minutes (3,776 s) on 8643655, whose first 36 minutes ran beside the last checks of run 043b at 3 threads. It was not timed fully alone, and nothing was cut to shorten it (`runs/043_release.rst`).
 
 - Release 1.2's new wires lie partly outside the DRC windows that sign-off drew: one window covers the spare group and the lower part of the wires, and the slave's end of them (x = 2 to 5 um, y = 70 to 75 um) is judged by the router's own DRC count alone (`runs/039_eco_layout.rst`).
 - The patched bench reads lane 3 of every register only as zero (no count reaches 2^24 in a short run) and sends narrow reads only as NONSEQ transfers (`doc/testbench.rst`, Release 1.2).

@@ -20,11 +20,13 @@ VT_LIBERTY = $(foreach part,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_22
 SS_LIBERTY = $(call VT_LIBERTY,LVT) $(call VT_LIBERTY,RVT) $(call VT_LIBERTY,SLVT)
 KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
-# a stamp is rewritten only when the content of its inputs changes, so stages follow content, not dates
+# a stamp is rewritten only when the content of its inputs changes, so stages follow content, not dates; the new
+# content goes to a file of the shell's own and is renamed over the stamp, so two makes that stamp the same file at
+# once (CI's two chains both ask for the patched sources) never read each other's half-written copy
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(TOOL_VERSIONS)'; echo '$(subst ',,$(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.new.$$$$; { echo '$(TOOL_VERSIONS)'; echo '$(subst ',,$(2))'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 # slice sources

@@ -11,9 +11,26 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: test signoff function-slice function-top function-eco layout-slice layout-top layout-eco route-drc-eco route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
 
-test: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
-	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check release-1.2-check \
-	grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv dropin-check
+# Two chains run side by side, each a serial make with the flow's pinned thread counts: release 1.1 and 1.2 in the
+# foreground, the 1.50 GHz grade under its own build folder in the background, its output printed when it ends. They
+# share only the patched sources, made first. Each chain stops at its own first failure and not at the other's; the
+# drop-in comparison reads both levels' views and runs after them in any case, and the target fails if anything did.
+CI_GRADE_LOG = $(BUILD)/ci_grade.log
+test:
+	$(MAKE) --no-print-directory eco-source
+	status=0; \
+	$(MAKE) --no-print-directory test-grade > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory test-release || status=1; \
+	wait $$grade || { status=1; echo "CI: the grade's chain failed"; }; \
+	echo "CI: output of the grade's chain ($(CI_GRADE_LOG))"; cat $(CI_GRADE_LOG); \
+	$(MAKE) --no-print-directory dropin-check || status=1; \
+	exit $$status
+
+.PHONY: test-release test-grade
+test-release: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
+	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check eco-views release-1.2-check
+
+test-grade: grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv
 
 function-top:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
@@ -45,7 +62,7 @@ layout-eco: eco-layout eco-synth
 grade-layout-slice: grade-slice
 	signoff run signoff/rast_slice_1g50.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_grade_slice_layout
 
-grade-layout-top: grade-top eco-views
+grade-layout-top: grade-top
 	signoff run signoff/rast_top_1g50.toml --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_grade_top_layout
 
 # the router's own DRC count after the last detailed route of each level

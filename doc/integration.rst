@@ -72,9 +72,9 @@ Release 1.2 changes what the block does on the AHB-Lite port, in metal alone on 
 The 1.50 GHz grade (release 1.3)
 --------------------------------
 
-Release 1.3 adds a faster grade beside release 1.2: the same function, footprint, pins and supplies, with ``clk`` at 1.50 GHz (666.667 ps). Release 1.2 stays the product at 1.45 GHz, and its set is unchanged. ``make grade-handoff`` gathers the grade's set into ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice``, with the same file names as release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The grade's functional SDCs are ``constraints/rast_top_1g50.func.sdc`` and ``constraints/rast_slice_1g50.func.sdc``, and stand in the set as ``rast_top.func.sdc`` and ``rast_slice.func.sdc``. The shift SDCs are release 1.2's.
+Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: the same function, footprint, pins and supplies, with ``clk`` at 1.50 GHz (666.667 ps). Release 1.2 stays the product at 1.45 GHz, and its set is unchanged. ``make grade-handoff`` gathers the grade's set into ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice``, with the same file names as release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The grade's functional SDCs are ``constraints/rast_top_1g50.func.sdc`` and ``constraints/rast_slice_1g50.func.sdc``, and stand in the set as ``rast_top.func.sdc`` and ``rast_slice.func.sdc``. The shift SDCs are release 1.2's.
 
-* The same as release 1.2: the outline, every signal pin's layer and rectangle, the supply pins, the M8 and M9 straps and the bump feed points (``make dropin-check`` compares the abstract LEFs without obstructions, the M8 and M9 special wiring and the feed points exactly), the resets, the clear sequence, the scan chains and the AHB-Lite timing. Both abstract LEFs, both pin summaries and both shift SDCs equal release 1.2's byte for byte (run 043's manifest).
+* The same as release 1.2: the outline, every signal pin's layer and rectangle, the supply pins, the M8 and M9 straps and the bump feed points (``make dropin-check`` compares the abstract LEFs without obstructions, the M8 and M9 special wiring and the feed points exactly), the resets, the clear sequence, the scan chains and the AHB-Lite timing. Both abstract LEFs, both pin summaries and both shift SDCs equal release 1.2's byte for byte (the manifests of runs 043 and 045).
 * Belonging to the grade alone: every GDS, netlist, SPEF and Liberty model of both levels, the register file port report and the functional SDCs. The grade's Liberty models carry the grade's slices and must not be mixed with release 1.2's. The grade's SPEFs are extracted by OpenROAD, as sign-off extracts, and release 1.2's by the router.
 * Clock arrival of the grade, timed flat (flat timing check): at SS 473.7 ps earliest, 509.3 ps mean and 555.3 ps latest to the 66,318 clock pins, skew 81.6 ps; at TT 366.9, 391.2 and 426.0 ps; at FF 305.3, 326.9 and 355.8 ps. ``hclk`` reaches its 48 flip-flops at 26.8, 76.2 and 90.6 ps at SS.
 * Port budgets are the specification's in ps, counted from the mean clock arrival at the port registers that sign-off measures on the grade's top (see the README's table of the grade for each corner).

@@ -3,7 +3,7 @@ Run 043: release 1.3 sign-off from a clean clone
 
 Run 043 is ``make signoff`` in a fresh clone of commit 0315f14, beside the specification's limits, with an empty ``build/``, layouts at 8 threads and the sign-off runs at 5 threads each. It rebuilt release 1.2 as run 040 did (the slice, release 1.1's top, the ECO top, their views and hand-off set), then the 1.50 GHz grade of both levels with its views and hand-off set, ran the sign-off command with ``--release`` on the two slices side by side and then on the three tops side by side, and then the own checks of release 1.2 and of the grade. It took 127 minutes and exited with 2: the kernel's out-of-memory killer ended the ECO top's sign-off 3 minutes after it started, at 8.5 GB, while the three top sign-offs and their sessions held the machine's 47 GB. Every other step passed. The ECO top's sign-off was then run alone in the same clone, from the same build (run 043b), and passed.
 
-``make signoff`` has since run release 1.1's top and the grade's side by side and the ECO top's after them (commit 8643655). Run 044, ``make signoff`` in a fresh clone of 8643655, was started beside run 043b; its two slices passed (SIGNOFF PASS, 28 checks each), and it was stopped by hand during its tops' sign-off, since it could not end before the work had to land and it put run 043b at risk of the same memory shortage. Release 1.3 is not declared on run 043.
+``make signoff`` has since run release 1.1's top and the grade's side by side and the ECO top's after them (commit 8643655). Run 044, ``make signoff`` in a fresh clone of 8643655, was started beside run 043b; its two slices passed (SIGNOFF PASS, 28 checks each), and it was stopped by hand during its tops' sign-off, since it could not end before the work had to land and it put run 043b at risk of the same memory shortage. Release 1.3 is not declared on run 043. Run 045 (``045_release.rst``), ``make signoff`` of 8eb3608 in a clean clone, later passed whole, and release 1.3 is that commit.
 
 .. list-table::
    :header-rows: 1

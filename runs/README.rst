@@ -390,3 +390,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - grade: 29,492 and 76,217
      - grade: slice 7,246.8 die, 4,761.5 cells; top 205,704 die, 11,666 cells
      - ``043_release.rst``
+   * - 045
+     - both, and both of the grade
+     - 8eb3608
+     - release 1.3: ``make signoff`` from a clean clone, exit 0 in 158.5 minutes; SIGNOFF PASS with ``--release`` on all five levels, every own check passing, release 1.2's 12 final files equal to run 040's digests
+     - grade: slice +14.9, top +9.4 (sign-off); release 1.2 as run 040
+     - 0
+     - grade: slice +7.1, top +5.5 (sign-off); release 1.2 as run 040
+     -
+     - 0
+     - grade: 29,492 and 76,217
+     - grade: slice 7,246.8 die, 4,761.5 cells; top 205,704 die, 11,666 cells
+     - ``045_release.rst``

@@ -6,9 +6,9 @@ LOG is the run's whole output, ending in a line 'EXIT <status>'; CLONE is the cl
 The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the five sign-off runs (release
 1.2's slice, release 1.1's top and release 1.2's ECO top, and the 1.50 GHz grade's slice and top: checks, notes, figures,
 verdict), the drop of each net from their sign-off reports, the clock arrival items of the three tops' sign-off reports (the
-reference of every port budget, at each corner), the own checks' result lines, the hand-off manifests' headers and top lines
-and the pin summary of each level. The clone's paths are written as
-build/. Anything that cannot be found stops the script, so an excerpt is never partial.
+reference of every port budget, at each corner), the own checks' result lines, the grade's correlation tables, the hand-off
+manifests' headers and top lines and the pin summary of each level. The clone's paths are written as build/. Anything
+that cannot be found stops the script, so an excerpt is never partial.
 """
 import json
 import os
@@ -87,6 +87,22 @@ if not own:
 out.append(f"# own checks, their result lines; left out: {skipped} lines that place each slice and SRAM, and {shifted} lines"
            " of the scan shift, one a chain, that its SCAN SHIFT line sums")
 out += own + [""]
+
+# the grade's correlation (make grade-correlation): each level's header and reference pins, and the tables of the session
+# that reads the parasitics before the constraints, as the grade's flow does
+for level in ("slice", "top"):
+    heads = [i for i, line in enumerate(lines) if line.startswith(f"correlation of {level}:")]
+    if len(heads) != 1:
+        fail(f"{len(heads)} correlation tables of the {level} in the log, 1 expected")
+    head = heads[0]
+    order = next((i for i in range(head, len(lines)) if lines[i] == "== order"), None)
+    end = None if order is None else next((i for i in range(order, len(lines))
+                                            if lines[i].startswith("endpoints whose worst path here")), None)
+    flow = next((i for i in range(head, len(lines)) if lines[i] == "== flow"), None)
+    if order is None or end is None or flow is None or not flow < order:
+        fail(f"no table of the session 'order' after the {level}'s correlation header")
+    out.append(f"# the grade's correlation of the {level}, session 'order': the flow's slack less sign-off's (ps)")
+    out += [clean(line) for line in lines[head:flow] if line] + [clean(line) for line in lines[order:end + 1]] + [""]
 
 # hand-off sets
 for folder in ("handoff", "handoff_1g50"):

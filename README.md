@@ -8,11 +8,11 @@ The routed top, 573.7 x 358.6 um, with the eight slices in two rows east of the 
 
 ## Status
 
-**Release 1.3** (in sign-off) adds to release 1.2 at 1.45 GHz, which stays as it is, a 1.50 GHz grade of both levels with the same function, footprint, pins and supplies (Barmouth-RAST specification, Speed grades). The grade is a new layout of release 1.2's RTL (the frozen RTL with `eco/release_1.2.patch`) with its own constraints, synthesis, layout and views under `build/1g50` (`grade/grade.mk`, plan `grade/plan.rst`, layouts `runs/042_grade_layouts.rst`). `make signoff` in a clean clone of commit 0315f14 (run 043, `runs/043_release.rst`) rebuilt release 1.2 and the grade, and the sign-off command gave **SIGNOFF PASS** with `--release` on release 1.2's slice and release 1.1's top and on the grade's slice and top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending`; every own check of both passed, and release 1.2's final DEF, netlist, SPEF and date-masked GDS of every level equal the digests of run 040's build (`make release-1.2-check`, `runs/release_1.2_digests.txt`). The run exited with 2, because the kernel ended the ECO top's sign-off for want of memory while three top sign-offs ran side by side; run alone in the same clone from the same build (043b), the ECO top's sign-off gave SIGNOFF PASS. Commit 8643655 runs at most two top sign-offs side by side. Release 1.3 is therefore **not declared**: every level of it has passed sign-off with the release bars in one clean clone, but no single `make signoff` has yet passed whole. Run 044 of 8643655 was started and stopped by hand after its two slices had passed, since it could not end before this landing; a whole run of 8643655 is the first step of the next work. The grade's figures below come from run 043; release 1.2's from run 040, whose layouts run 043 rebuilt byte for byte.
+**Release 1.3** is commit 8eb3608. It adds to release 1.2 at 1.45 GHz, which stays as it is, a 1.50 GHz grade of both levels with the same function, footprint, pins and supplies (Barmouth-RAST specification, Speed grades). The grade is a new layout of release 1.2's RTL (the frozen RTL with `eco/release_1.2.patch`) with its own constraints, synthesis, layout and views under `build/1g50` (`grade/grade.mk`, plan `grade/plan.rst`, layouts `runs/042_grade_layouts.rst`). `make signoff` in a clean clone of 8eb3608 (run 045, `runs/045_release.rst`, excerpt `runs/signoff/release_045.txt`) rebuilt release 1.2 and the grade from their sources, and the sign-off command gave **SIGNOFF PASS** with `--release` on release 1.2's slice, release 1.1's top and the ECO top, and on the grade's slice and top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending`; every own check of both passed, release 1.2's final DEF, netlist, SPEF and date-masked GDS of every level equal the digests of run 040's build (`make release-1.2-check`, `runs/release_1.2_digests.txt`), and the run exited with 0 after 158.5 minutes. The commits after 8eb3608 run CI's release and grade parts side by side (52e1387) and add documents and run records. Run 043 of 0315f14 had passed every level but the ECO top, whose sign-off the kernel ended for want of memory with three tops side by side; `make signoff` now runs at most two (8643655). The grade's figures below come from run 045, equal to run 043's; release 1.2's from run 040, whose layouts runs 043 and 045 rebuilt byte for byte.
 
 ### The 1.50 GHz grade against release 1.2
 
-| Figure | Release 1.2 (92bd142, run 040) | Grade (0315f14, run 043) | Target |
+| Figure | Release 1.2 (92bd142, run 040) | Grade (8eb3608, run 045) | Target |
 |---|---|---|---|
 | Core clock | 689.655 ps, 20.7 ps setup uncertainty | 666.667 ps, 20 ps | 1.50 GHz |
 | Slice setup at SS / hold at FF, sign-off | +12.0 / +7.2 ps | +14.9 / +7.1 ps | above 0: **met** |
@@ -43,7 +43,7 @@ What changed in the flow for the grade, and the report that led to each change (
 
 ### Correlation of the flow with sign-off on the grade's final layouts
 
-`make grade-correlation` times sign-off's 50 worst setup endpoints at SS, its 50 worst hold endpoints at FF and the 10 worst of each class in the router, one corner a session, on the final database and the final SPEF, with the parasitics read before the constraints as the grade's ECO reads its port budgets. The figure is the flow's slack less sign-off's, worst and over the class (run 043; the tables are in `runs/043_release.rst`). The target is every endpoint within 3 ps.
+`make grade-correlation` times sign-off's 50 worst setup endpoints at SS, its 50 worst hold endpoints at FF and the 10 worst of each class in the router, one corner a session, on the final database and the final SPEF, with the parasitics read before the constraints as the grade's ECO reads its port budgets. The figure is the flow's slack less sign-off's, worst and over the class (run 045, equal to run 043; the tables are in `runs/045_release.rst` and its excerpt). The target is every endpoint within 3 ps.
 
 | Level | Class | Setup at SS | Hold at FF | Target |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ What changed in the flow for the grade, and the report that led to each change (
 
 Every miss reads the path worse in the flow than at sign-off. The slice's coverage and scan outputs and the top's slice pins in hold differ in the router's timer, not in the parasitics: with sign-off's SPEF loaded the router reads the same, and for an output delay with a reference pin the router takes the reference register's early arrival in the setup check (run 041). The 3 to 5 ps misses lie in the remainder, mostly clock reconvergence pessimism removal (up to 7.7 ps on the top). The ECO itself repairs on the router's own extraction, whose differences it covers with the margins above.
 
-**Release 1.2** is commit 92bd142; the commits after it add documents, run records, and the picture of the change with its make target (`make eco-image`, `doc/images/rast_top_eco.png`). It takes byte reads and halfword reads at even offsets on the AHB-Lite slave, which releases 1.0 and 1.1 refuse with ERROR (Barmouth-RAST interface, AHB-Lite registers), and it is made as a production block takes a late functional fix: release 1.1's RTL, scripts and database stay as they are, the change is one patch in `eco/` that make applies to a copy of the sources, and release 1.1's routed top is changed in its metal layers only, on spare cells. The slice does not change. `make signoff` in a clean clone of commit 92bd142 rebuilt the slice and release 1.1's top from the RTL to GDS, then the ECO top from release 1.1's final database, wrote the hand-off set from the ECO top, and the sign-off command gave **SIGNOFF PASS** with `--release` on the slice, on release 1.1's top and on the ECO top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 040, `runs/040_release.rst`, excerpt `runs/signoff/release_040.txt`); every own check passed. The change's cone, spares and layout tries are in `eco/plan.rst` and `runs/039_eco_layout.rst`. The release 1.2 and release 1.1 tables and the table of targets below come from run 040 unless another run is named; run 043 rebuilt the same layouts, and the grade's figures against every target are in its table above. What a chip integrator needs is in `doc/integration.rst`.
+**Release 1.2** is commit 92bd142; the commits after it add documents, run records, and the picture of the change with its make target (`make eco-image`, `doc/images/rast_top_eco.png`). It takes byte reads and halfword reads at even offsets on the AHB-Lite slave, which releases 1.0 and 1.1 refuse with ERROR (Barmouth-RAST interface, AHB-Lite registers), and it is made as a production block takes a late functional fix: release 1.1's RTL, scripts and database stay as they are, the change is one patch in `eco/` that make applies to a copy of the sources, and release 1.1's routed top is changed in its metal layers only, on spare cells. The slice does not change. `make signoff` in a clean clone of commit 92bd142 rebuilt the slice and release 1.1's top from the RTL to GDS, then the ECO top from release 1.1's final database, wrote the hand-off set from the ECO top, and the sign-off command gave **SIGNOFF PASS** with `--release` on the slice, on release 1.1's top and on the ECO top, with `lock`, `goals` and `record` passing and nothing in `signoff/pending` (run 040, `runs/040_release.rst`, excerpt `runs/signoff/release_040.txt`); every own check passed. The change's cone, spares and layout tries are in `eco/plan.rst` and `runs/039_eco_layout.rst`. The release 1.2 and release 1.1 tables and the table of targets below come from run 040 unless another run is named; runs 043 and 045 rebuilt the same layouts, and the grade's figures against every target are in its table above. What a chip integrator needs is in `doc/integration.rst`.
 
 The RTL was frozen at commit 2bce7c6 (its outline is derived in Barmouth-RAST specification, Outline at RTL freeze). Commit 0b5a2fc later changed only simulation assertions in `rtl/`, and both levels' synthesized netlists stayed the same. `rtl/`, `tb/`, `tests/` and `designs/` are now in the lock and have not changed since; release 1.2's RTL is the frozen RTL with `eco/release_1.2.patch` applied.
 
@@ -156,14 +156,12 @@ The top's power at SS is a conservative sum. Of run 038's 287.09 mW, 123.24 mW i
 | Equivalence of the last netlist | proved | proved by the equivalence tool and by sign-off | proved by the equivalence tool through the synthesized netlist, and by sign-off's `equiv` and `rtl`; `rtl`'s report rests 2 of 52,254 compare points on 20,000 random cycles (`u_front.u_tile_test.first_pass[0]` and `[1]`), so its part is not a full proof | equivalence check; sign-off |
 | Hand-off | GDS, LEF, SS and FF models, register file port report | in `build/handoff/rast_slice` | in `build/handoff/rast_top`, with TT models and pin summaries | `make handoff`, manifest |
 
-**Closed:** release 1.3's 1.50 GHz grade of both levels, signed off with the release bars in run 043, drop-in for release 1.2 by the exact comparison of abstracts, supply straps and feed points, with every own check of release 1.2 run on it, and release 1.2 rebuilt byte for byte beside it; the correlation tool and its records; release 1.2's narrow AHB reads as a patch on a copy of the frozen sources, with their tests failing on the frozen slave, and as a metal-only change of release 1.1's routed top (three spare cells, ten nets, M1 to M3), signed off with its own configuration, its goals and the own checks; the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes; release 1.1's three bounds (hold cells, final top cells, top power), with the record of release 1.0's hold cells that led to the change.
+**Closed:** release 1.3 (8eb3608), the 1.50 GHz grade of both levels beside release 1.2, whose whole `make signoff` passed from a clean clone in run 045, with the grade signed off with the release bars, drop-in for release 1.2 by the exact comparison of abstracts, supply straps and feed points, with every own check of release 1.2 run on it, and release 1.2 rebuilt byte for byte beside it; the correlation tool and its records; release 1.2's narrow AHB reads as a patch on a copy of the frozen sources, with their tests failing on the frozen slave, and as a metal-only change of release 1.1's routed top (three spare cells, ten nets, M1 to M3), signed off with its own configuration, its goals and the own checks; the RTL of both levels at full size with its testbench, coverage and mutant checks; both levels signed off with the release bars on the release commit from a clean clone; both levels routed with no router DRC violation; the equivalence tool's proof of both final netlists; the flat timing of the top in both modes at SS and FF with insertion delay, skew, SLVT share and the clock arrival at every corner; the scan shift and four-state checks; the floorplan checks with the chain bound and the spare cells; the register file port report; the hand-off set with its manifest and the integration notes; release 1.1's three bounds (hold cells, final top cells, top power), with the record of release 1.0's hold cells that led to the change.
 
 **Open:** nothing is listed in `signoff/pending`. These limits stand and are written down where they apply:
 
-- Release 1.3 is not declared: run 043's `make signoff` exited with 2 when the ECO top's sign-off was killed for want of memory, which run 043b then passed alone; the fixed target (8643655) has not run whole.
-
 - The grade misses the correlation target of 3 ps in five classes, each on the side where the flow reads worse than sign-off (table above): the slice's coverage and scan outputs by 24.8 ps and the top's slice pins in hold by 30.2 ps, through the router's timer; the top's strip and other classes, the slice's fine evaluators and other class by 3.3 to 5.4 ps.
-- The grade's flat hold at FF is +0.2 ps, on the top's `scan_in[35]` into its chain head in the functional mode, against the flat check's own mean-arrival reference; sign-off reads that path at +7.4 ps. The grade's top keeps +5.5 ps of hold at sign-off, on a depth macro's write data.
+- The grade's flat hold at FF is +0.2 ps, on the top's `scan_in[35]` into its chain head in the functional mode, against the flat check's own mean-arrival reference; sign-off reads that path at +7.4 ps. The grade's top keeps +5.5 ps of hold at sign-off, on a scan hop in a queue (`u_back.g_queue[0].u_right.hold_last` into the scan input of `u_back.g_queue[0].u_left.read_pointer[2]`).
 - The grade's ECO repairs on the router's own extraction, not on the final OpenROAD SPEF, and covers the difference with the measured margins; the ECO's view was compared with sign-off on the 200 worst hold endpoints of one layout (042b), not endpoint by endpoint on the final layout.
 - The grade's first layouts (042a) were made before the grade's plan was written, with release 1.2's settings; the plan was checked against them.
 - CI with the grade is over the 60 minutes that it should stay under alone: it passed in 63.4 minutes on 92568b3 beside run 043, and in 62.9 minutes (3,776 s) on 8643655, whose first 36 minutes ran beside the last checks of run 043b at 3 threads. It was not timed fully alone, and nothing was cut to shorten it (`runs/043_release.rst`).
@@ -189,7 +187,7 @@ The release is the commit above; nothing built is committed. From a clean clone:
                      # with --release on release 1.2's three levels and the grade's two, then the own checks of both
     make handoff     # only the hand-off set, from what the build holds (building what is missing)
 
-`make handoff` writes, for each level, into `build/handoff/rast_top` (release 1.2's ECO top) and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into `build/handoff_release_1.1`, and the manifest marks each file of release 1.2 as the same as there or changed. `make grade-handoff` gathers the grade's set in the same form into `build/handoff_1g50`, with a manifest that marks each file as the same as release 1.2's or changed. Run 043 took 127 minutes on this machine's 15 cores, with an empty `build/`, layouts at 8 threads and the sign-off runs at 5 threads each, with three tops side by side, which ran out of memory (see Status). `doc/integration.rst` says how each view was made and which of them this repository reads.
+`make handoff` writes, for each level, into `build/handoff/rast_top` (release 1.2's ECO top) and `build/handoff/rast_slice`: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes `func` and `shift`, a pin summary, and for the slice the register file port report at SS and FF; `build/handoff/MANIFEST.txt` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into `build/handoff_release_1.1`, and the manifest marks each file of release 1.2 as the same as there or changed. `make grade-handoff` gathers the grade's set in the same form into `build/handoff_1g50`, with a manifest that marks each file as the same as release 1.2's or changed. Run 045 took 158.5 minutes on this machine's 15 cores, with an empty `build/`, layouts at 8 threads, the two slices' and then two tops' sign-off runs side by side at 5 threads each, and the ECO top's alone at 8 (three top sign-offs side by side ran out of the machine's 47 GB in run 043). `doc/integration.rst` says how each view was made and which of them this repository reads.
 
 ## Layout of the repository
 

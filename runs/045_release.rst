@@ -99,3 +99,17 @@ Worst paths in sign-off's ``slack`` check of the grade, mode ``func``:
 - slice, setup at SS (+14.9 ps): the input port ``tile_right_valid`` into ``u_pipe_right.edge_value[6]``;
 - slice, hold at FF (+7.1 ps): a scan hop, ``u_pipe_right.edge_value[58]`` into the scan input of
   ``u_pipe_right.edge_value[34]``.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 52e1387, started after run 045 had ended and with nothing
+else running on the machine, passed in 2,871 s (47.9 minutes). From 52e1387 on, ``make test`` makes the patched
+sources first and then runs two serial makes side by side: release 1.1 and 1.2's targets in the foreground, the
+grade's layouts with their layout checks, router DRC, floorplan checks and equivalence under ``build/1g50`` in the
+background, and the drop-in comparison after both. The targets are those of 8eb3608's CI. The grade's part ended
+after 16 minutes; the release part is the long pole. Release 1.2's 12 files equalled run 040's digests here too, and
+the drop-in comparison found 0 of 4 slice items and 0 of 8 top items different. Before, CI ran the targets one after
+the other: 62.9 minutes on 8643655, partly beside run 043b, and 63.4 minutes on 92568b3 beside other runs. The
+release commit's own CI was not timed alone.
+

@@ -316,3 +316,204 @@ Release 1.3 adds a 1.50 GHz grade beside release 1.2, which stays the product at
 The power bound is release 1.2's scaled with the clock (287.45 x 1.50 / 1.45). The SRAM figures of the Power section are not scaled, so the rest of the block may draw 185.36 mW instead of 175.45 mW. Every other target of this specification holds for the grade unchanged: the port budgets in ps, hold uncertainty, ``hclk`` at 800 MHz, shift at 200 MHz, insertion delay and skew, the SLVT share, static IR drop, the outline and channels, spare cells, full scan, and the testbench's throughput and queue latency figures.
 
 The grade's files carry the suffix ``_1g50``: ``constraints/rast_slice_1g50.func.sdc`` and ``constraints/rast_top_1g50.func.sdc``, the flow settings in ``flow/rast_slice_1g50`` and ``flow/rast_top_1g50``, the make targets in ``grade/grade.mk``, and the sign-off configurations ``signoff/rast_slice_1g50.toml`` and ``signoff/rast_top_1g50.toml`` with the limits of the same names. The shift constraints take no figure from the core period, so both grades read the same shift SDC. The grade is built under ``build/1g50``.
+
+Compact derivative
+------------------
+
+Release 1.4 adds the compact derivative ``rast_top_compact`` for a slot of at most 180,000 um^2. It is release 1.2's block, the frozen RTL with ``eco/release_1.2.patch`` applied, at 1.45 GHz, and every target of this specification holds for it. Each tile queue is built from two fakeram_256x64 macros (16.72 x 42 um) side by side, entry bits [63:0] in ``u_macro_low`` and [127:64] in ``u_macro_high``, on one address, write enable and chip enable, so that the queue strips and the die get shorter. The slice is release 1.2's slice, reused unchanged. The outline is the one thing that the derivative changes by intent: at 276.48 um of height it is 2.32:1, not the block's 1.6:1, because at 1.6:1 and 180,000 um^2 the die could be at most 536.7 um wide, less than the 562.9 um that the depth columns, the slice array and the margins need. The floorplan check reports the ratio.
+
+The kit's SRAM Liberty charges every macro 1.345 pJ of clock energy on each clock edge, whatever its size or chip enable, which is 3.90 mW a macro at 1.45 GHz, so sixteen more macros would add 62 mW. Each SRAM wrapper of the derivative therefore gates its macros' clock through ``rast_clock_gate``, enabled by the chip enable. In mode ``shift`` the gate's test input (``scan_en``) holds it open, as it does every clock gate of the design, so the macros see the free clock in shift as release 1.2's macros do and the gate's enable path needs no timing in that mode. After reset the chip enables are low and every gate is closed. A macro's read data is still used only in the cycle after its read. Only the two SRAM wrappers and the ``scan_en`` connection of the two modules that hold them (``rast_queue``, ``rast_depth_store``) differ from release 1.2's patched sources. The change is ``compact/release_1.4.patch``, applied by ``make compact-source`` to a copy of release 1.2's patched sources under ``build/compact/src``, and ``make compact-diff`` fails if any other file differs.
+
+The derivative's files carry the name ``compact``: the constraints ``constraints/rast_top_compact.func.sdc`` and ``constraints/rast_top_compact.shift.sdc`` (release 1.2's, with the memory derates on the derivative's masters), the flow settings in ``flow/rast_top_compact``, the make targets in ``compact/compact.mk``, and the sign-off configuration ``signoff/rast_top_compact.toml`` with its limits and supply feed points (``signoff/rast_top_compact.limits.toml``, ``signoff/rast_top_compact.sources.toml``). Module, clocks, modes, ports and the bench figure are those of ``rast_top``. The derivative is built under ``build/compact``.
+
+Outline
+~~~~~~~
+
+The outline is derived as release 1.2's is (Barmouth-RAST floorplan, Outline). The strips take the macro pair's height, and the band between the macros and the slice keeps release 1.2's 14.34 um at least. The core height is rounded up to whole steps of 2.16 um, and the 1.92 um left over widens both bands to 15.30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Slice
+     - release 1.2's final layout
+     - 97.956 x 73.98 um
+   * - Outer strip
+     - 42 um queue macro + 14.34 um band, rounded as below
+     - 57.30 um (band 15.30 um)
+   * - Core height
+     - 2 x 56.34 + 2 x 73.98 + 9.6 um channel = 270.24 um, rounded up to 126 steps of 2.16 um
+     - 272.16 um
+   * - Depth columns
+     - three columns of 33.25 um: 3, 3 and 2 macros of 84 um
+     - 3 x 84 + 2 x 10.08 = 272.16 um in the first two
+   * - Die height
+     - 272.16 + 2 x 2.16
+     - 276.48 um
+   * - West region
+     - 21.6 + 3 x 33.25 + 2 x 16.2 (edge logic, columns, column logic)
+     - 153.75 um
+   * - Front end column
+     - release 1.2's 60.29 x 354.24 um (21,357 um^2) over 272.16 um
+     - 78.50 um (21,366 um^2)
+   * - Slice array width
+     - 4 x 97.956 + 3 x 4.32
+     - 404.784 um
+   * - Die width
+     - 2.16 + 153.75 + 78.50 + 404.784 + 2.16, on whole sites (11,877)
+     - 641.358 um
+   * - Die area and ratio
+     - 641.358 x 276.48
+     - 177,323 um^2 (2,677 um^2 or 1.5% under 180,000), 2.32:1
+   * - Macros
+     - 8 fakeram7_256x256, 32 fakeram_256x64
+     - 40 (release 1.2: 24)
+
+Two macros of 84 um and one between them fill the column, so a column of three stands across the slice row channel. Its outer macros stand against the core edges and the middle one is centred on the channel, a whole number of M4 pitches (0.048 um) from the core edge, which leaves 10.08 um between neighbours for the wires that cross the column. The third column holds two macros against the core edges and leaves its middle, 104.16 um high, to rows beside the front end. The depth macros are taken in name order, view 0's banks 0 to 2 into the first column, view 0's bank 3 and view 1's banks 0 and 1 into the second, and view 1's banks 2 and 3 into the third. Each column's update logic stands in the rows west of it, as in release 1.2.
+
+The front end column keeps release 1.2's area, so its cell density and its routing demand per area stay those of release 1.2, whose global route used at most 24% of any layer. The slice array, its channels (4.32 and 9.6 um), the slices' orientations and the pin edges are release 1.2's (Barmouth-RAST floorplan, Pins), placed by the same script from the slice positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - Edge column
+     - 2.16 to 23.76
+     - core height
+     - input registers, depth update logic of the first column, AHB-Lite slave, reset synchroniser, clock root
+   * - Depth columns
+     - 23.76 to 57.01, 73.21 to 106.46, 122.66 to 155.91
+     - 190.32 to 274.32, 96.24 to 180.24 (first two only), 2.16 to 86.16
+     - the eight fakeram7_256x256, with column logic at 57.01 to 73.21 and 106.46 to 122.66
+   * - Front end
+     - 155.91 to 234.41
+     - core height
+     - setup, setup FIFO, allocation and broadcast, traversal, tile test
+   * - Slice array
+     - 234.41 to 639.20
+     - 59.46 to 133.44, 143.04 to 217.02
+     - ``u_slice_4`` to ``u_slice_7`` (MX) south, ``u_slice_0`` to ``u_slice_3`` (R0) north
+   * - Slice row channel
+     - 2.16 to 639.20
+     - 133.44 to 143.04
+     - clock trunk, drivers of the slices' inner pins; crossed by the middle macros of the first two depth columns
+   * - Outer strips
+     - 234.41 to 639.20
+     - 2.16 to 59.46, 217.02 to 274.32
+     - queue macros (2.16 to 44.16 and 232.32 to 274.32), bands with the queue logic and the broadcast bus
+
+Queue macros
+~~~~~~~~~~~~
+
+Release 1.2 places a queue macro 2.16 um east of its view's ``tile_*_entry`` pins, so that ``rd_out`` drops straight onto them. That rule does not fit two macros a view: the ``tile_right_entry`` pins end 67.27 um from the slice's west edge, and a pair with a pin gap would end near 105 um, past the slice's 97.956 um and outside the die at slices 3 and 7. In the derivative the four macros of a slice stand in one row in the order left low, left high, right low, right high, the first 4.32 um (two row halos) inside the slice's west edge and each next one 4.32 um east of the one before. Every macro's pins are on its west edge, so each pin face has a gap of two halos clear of rows, and the four end at 84.16 um, which leaves 13.8 um of rows over the slice's east end and the channel beside it for queue logic. The macros are found from the slice ports that their ``rd_out`` drive (``tile_*_entry[0]`` for the low half, ``tile_*_entry[64]`` for the high half). South macros are mirrored (MX), which keeps ``rd_out`` next to the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Macro x from the slice's west edge
+     - Entry pins
+     - Run along the band
+   * - left, bits [63:0]
+     - 4.32 to 21.04
+     - 12.10 to 21.17
+     - 7.8 to 16.8 um east
+   * - left, bits [127:64]
+     - 25.36 to 42.08
+     - 21.31 to 30.38
+     - 4.0 um west to 5.0 um east
+   * - right, bits [63:0]
+     - 46.40 to 63.12
+     - 48.96 to 58.03
+     - 2.6 to 11.6 um east
+   * - right, bits [127:64]
+     - 67.44 to 84.16
+     - 58.18 to 67.25
+     - 0.2 to 9.3 um west
+
+``rd_out`` leaves the lower 18.2 um of each pin face (the upper for the mirrored south macros), which faces the band, and runs along the band's 15.30 um to the slice's M5 entry pins, which do not move. A bit's wire is then at most about 50 um, against about 100 um and one repeater in the slice's budget. The feeder path is the macro's clock-to-output of 218 ps at SS, 240 ps with the memories' 10% late derate, plus that wire, from a macro clock that the tree brings 10 ps ahead of the slice registers' mean, against the slice's 450 ps input budget for ``tile_*`` (Barmouth-RAST flow, Slice port budgets), about 190 ps of margin.
+
+Memory activity and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gated macro draws its clock energy only in the cycles with its chip enable high. The share of such cycles on the workload comes from the bench's ``workload`` run. Sign-off's activity of release 1.2's ECO top (run 045) gives the chip enable high 11.3% of the time on the sixteen queue memories (11.1 to 11.6%) and 22.9% on the eight depth macros (22.4 to 23.4%), and the derivative's function is the same. The derivative's own count, per macro in a simulation of the derivative's RTL, is in Barmouth-RAST testbench, Compact derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at SS on the workload
+     - Release 1.2 (release 1.1's split, run 038)
+     - Derivative, ungated
+     - Derivative, gated
+   * - SRAMs by Liberty
+     - 97.08 mW (24 x 3.90 clock, 24 x 0.13 leakage, pins)
+     - 161.8 mW (40 x 3.90, 40 x 0.13, pins)
+     - 26.9 mW (32 x 3.90 x 0.113, 8 x 3.90 x 0.229, 40 x 0.13, pins)
+   * - Clock network
+     - 12.21 mW
+     - 13.0 mW (24 more gates, one more trunk stage)
+     - 13.0 mW
+   * - Flip-flops
+     - 9.59 mW
+     - 9.6 mW
+     - 9.6 mW
+   * - Other logic
+     - 4.35 mW
+     - 4.4 mW
+     - 4.4 mW
+   * - Slices, at their own run's 6.48 mW
+     - 51.85 mW
+     - 51.85 mW
+     - 51.85 mW
+   * - Specification's SRAM figures
+     - 112 mW (8 x 6 + 16 x 4)
+     - 144 mW (8 x 6 + 32 x 3)
+     - 144 mW
+   * - Total
+     - 287.09 mW (ECO top 286.66 mW)
+     - 384.7 mW
+     - 249.8 mW, against 287.45 mW
+
+Ungated, the derivative would miss the power bound by 97 mW. A single gate tied open leaves the bound met, so the gates are checked in simulation as well (Barmouth-RAST testbench, Compact derivative).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.2's (Barmouth-RAST floorplan, Clock) with two changes. The trunk from the west edge to the middle of the slice array is 434.7 um instead of 367 um, so it takes five repeaters instead of four. Between the pin and the front end it crosses the first two depth columns over their middle macros, and a repeater that would fall on a macro stands at the nearest end of a row at the trunk's height. Each of the 24 memory clock gates (16 queue pairs, 8 depth macros) drives 50 or 25 fF of macro clock pins, over the ICGx1's 46 fF and, at 23 fF, about 200 ps of output slew at TT, so the gate is followed by the tree builder's own buffers to its macros. The gate takes the place that the macro's clock pin has in release 1.2: it is taken off ``clk`` before the tree, hung after it on its region's SRAM branch through a buffer, and padded in front until the mean arrival at its macros is 10 ps ahead of the registers' target (``SRAM_CLOCK_ADVANCE``). The branch leaves the trunk one stage higher than the register groups, which covers the gate and its buffer stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Path after the trunk
+     - Budget at SS
+   * - 8 slice clock pins
+     - centre, quarter and column buffers
+     - about 375 ps (release 1.2: 355 ps, plus one trunk stage)
+   * - Slice flip-flops
+     - slice pin plus the slice's own 179 to 194 ps
+     - 554 to 569 ps
+   * - Top registers
+     - group roots balanced to the slice pins plus 170 ps
+     - target about 545 ps, gated groups within 30 ps of it
+   * - 40 macro clock pins
+     - SRAM branch, pad buffers, gate (about 35 ps), one tree buffer (about 25 ps)
+     - target minus 10 ps, about 535 ps
+   * - Insertion, every sink
+     -
+     - at most about 585 ps, within 650 ps
+   * - Skew, every sink
+     - earliest macro to latest register, as in release 1.2 (96.9 ps, run 036)
+     - at most about 100 ps, within 120 ps
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.2's (Barmouth-RAST floorplan, Power grid). The SRAM straps on M5 and M6 cover every memory master that the design instantiates, so all 40 macros, and M7, M8 and M9 cover the new core. The bumps stay 40 um apart in both directions, VDD at 10 + 40i, 10 + 40j and VSS half a pitch off, which gives 16 x 7 pads of each net on the new die. The hook that writes the feed points takes the die from the layout, and ``signoff/rast_top_compact.sources.toml`` holds them for sign-off.
+
+With 3 mW a 256x64 macro the four macros over a slice draw 12 mW on 2,809 um^2, as much power on the same area as release 1.2's pair does at 4 mW a macro plus half again, and about 3.6 mW for each 40 x 40 um bump cell of the strip. That is about the load of a cell over release 1.2's depth columns (24 mW a column, 3.3 mW a cell), where the slices, the front end and the depth columns stay as they are. Release 1.2's top reads 1.67% on VDD and 1.41% on VSS at sign-off (run 036), so the derivative's static drop is estimated at 1.7 to 2.0%, within the top's 2.25%. Sign-off's ``ir`` check measures it on the routed layout.

@@ -249,7 +249,9 @@ TOP_RTL = $(error the grade's top reads $(TOP_DESIGN), which make eco-source wri
 endif
 endif
 TOP_SYNTH = $(BUILD)/top/synth
-MEMORY_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# the queue memories' macro: the compact derivative builds each queue from two half-width ones
+QUEUE_MACRO ?= fakeram_256x128
+MEMORY_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/$(QUEUE_MACRO).lib
 
 # top synthesis
 top-synth: $(TOP_SYNTH)/rast_top.v
@@ -423,6 +425,9 @@ include eco/eco.mk
 # release 1.3: the 1.50 GHz grade
 include grade/grade.mk
 
+# release 1.4: the compact derivative
+include compact/compact.mk
+
 # hand-off set: the slice and release 1.2's top, the metal-only change of release 1.1's, with a manifest of sizes,
 # digests and the commit that marks each file as the same as in release 1.1's set or changed; release 1.1's own set
 # is gathered beside it, as its hand-off target did
@@ -476,7 +481,7 @@ top-hold-record:
 
 # pictures of the placed top, with the density of its cells, and of the final top
 TOP_IMAGE_LEF = $(KIT_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/rast_slice.lef
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/$(QUEUE_MACRO).lef $(SLICE_VIEWS)/rast_slice.lef
 top-image: doc/images/rast_top_place.png doc/images/rast_top.png
 
 doc/images/rast_top.png: $(TOP_FINAL)/rast_top.def flow/common/save_image.tcl
@@ -487,7 +492,7 @@ doc/images/rast_top.png: $(TOP_FINAL)/rast_top.def flow/common/save_image.tcl
 doc/images/rast_top_place.png: $(TOP)/rast_top.place.def flow/rast_top/place_image.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=600 \
-	LAYOUT_LEF='$(KIT_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/rast_slice.lef' \
+	LAYOUT_LEF='$(KIT_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/$(QUEUE_MACRO).lef $(SLICE_VIEWS)/rast_slice.lef' \
 	openroad -no_init -threads 2 -exit flow/rast_top/place_image.tcl > $(TOP)/image_place.log 2>&1 || { tail -20 $(TOP)/image_place.log; exit 1; }
 
 clean-top:
@@ -524,7 +529,7 @@ slice-scan-shift:
 	SIM_EXE=$(SIM_EXE) checks/run_scan_shift.sh rast_slice $(CHECKS)/slice $(SLICE_FINAL)/rast_slice.v
 
 top-scan-shift:
-	SIM_EXE=$(SIM_EXE) SCAN_MODELS='tests/models/fakeram7_256x256.v tests/models/fakeram_256x128.v' \
+	SIM_EXE=$(SIM_EXE) SCAN_MODELS='tests/models/fakeram7_256x256.v tests/models/$(QUEUE_MACRO).v' \
 	checks/run_scan_shift.sh rast_top $(CHECKS)/top $(TOP_SCAN_NETLIST) $(SLICE_FINAL)/rast_slice.v
 
 xstate:

@@ -91,6 +91,13 @@ dict for {group pins} $::clock_groups {
 }
 
 # SRAM clocks onto the register tree
+# A gated macro's gate hangs there in its place, and the macros behind the gate are padded to the advance.
+proc sram_sinks_of {pin_name} {
+  if {[dict exists $::sram_sinks $pin_name]} {
+    return [dict get $::sram_sinks $pin_name]
+  }
+  return [list $pin_name]
+}
 # Each SRAM hangs on its region's SRAM branch through a buffer beside its clock pin, and is padded to
 # SRAM_CLOCK_ADVANCE ahead of the registers' target. The macros want 50 ps of hold on every input at every
 # corner, which at the registers' own arrival took about 10,500 hold buffers on the write data alone.
@@ -103,7 +110,7 @@ dict for {pin_name region} $::sram_regions {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
   lappend ::clock_delay_cells [[[$iterm getNet] getFirstOutput] getInst]
   estimate_parasitics -placement
-  pad_clock_pin $pin_name [list $pin_name] [expr {[group_target $region $target] - $::env(SRAM_CLOCK_ADVANCE)}]
+  pad_clock_pin $pin_name [sram_sinks_of $pin_name] [expr {[group_target $region $target] - $::env(SRAM_CLOCK_ADVANCE)}]
 }
 
 detailed_placement
@@ -117,7 +124,11 @@ report_arrivals $report slice_pins $slice_pins
 dict for {group pins} $::clock_groups {
   report_arrivals $report $group $pins
 }
-report_arrivals $report sram_pins [dict keys $::sram_regions]
+set sram_pins {}
+foreach pin_name [dict keys $::sram_regions] {
+  lappend sram_pins {*}[sram_sinks_of $pin_name]
+}
+report_arrivals $report sram_pins $sram_pins
 puts $report "target for the top's sinks: [format %.1f $target], for the SRAMs [format %.1f [expr {$target - $::env(SRAM_CLOCK_ADVANCE)}]]"
 close $report
 

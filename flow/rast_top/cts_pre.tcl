@@ -4,14 +4,30 @@ proc add_clock_buffer {name x y input_net} {
   set inst [odb::dbInst_create $block $master $name]
   set dbu_x [ord::microns_to_dbu $x]
   set dbu_y [ord::microns_to_dbu $y]
+  set nearest {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {$dbu_y >= [$box yMin] && $dbu_y < [$box yMax] && $dbu_x >= [$box xMin] && $dbu_x < [$box xMax]} {
       set site [$row getSpacing]
       $inst setOrient [$row getOrient]
       $inst setLocation [expr {[$box xMin] + ($dbu_x - [$box xMin]) / $site * $site}] [$box yMin]
+      set nearest {}
       break
     }
+    # a point over a macro takes the nearest end of a row at its height
+    if {$dbu_y >= [$box yMin] && $dbu_y < [$box yMax]} {
+      set end [expr {$dbu_x < [$box xMin] ? [$box xMin] : [$box xMax] - [$master getWidth]}]
+      if {![llength $nearest] || abs($end - $dbu_x) < [lindex $nearest 0]} {
+        set nearest [list [expr {abs($end - $dbu_x)}] $row $end]
+      }
+    }
+  }
+  if {[llength $nearest]} {
+    lassign $nearest distance row end
+    set box [$row getBBox]
+    set site [$row getSpacing]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + ($end - [$box xMin]) / $site * $site}] [$box yMin]
   }
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -72,16 +88,32 @@ foreach column {0 1 2 3} {
 # The tree builder would put the SRAMs on the macro tree, well ahead of the flops that launch their
 # inputs. They are taken off here and hung on a branch of their region's register tree once it is
 # built, beside the registers' own root.
+# Where a macro's clock comes through its own clock gate, the gate is taken off instead and its macros stay
+# behind it, so the tree builder buffers the gate's output to them.
 set ::sram_regions {}
+set ::sram_sinks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm clk]
     if {[$pin getNet] ne "NULL"} {
       lassign [center_of [$pin getBBox]] x y
-      dict set ::sram_regions "[$inst getName]/clk" [region_of $x $y $array_left $trunk_y $column_x]
-      $pin disconnect
+      set region [region_of $x $y $array_left $trunk_y $column_x]
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        dict set ::sram_regions "[$gate getName]/CLK" $region
+        dict lappend ::sram_sinks "[$gate getName]/CLK" "[$inst getName]/clk"
+        dict set sram_gates [$gate getName] $gate
+      } else {
+        dict set ::sram_regions "[$inst getName]/clk" $region
+        $pin disconnect
+      }
     }
   }
+}
+dict for {name gate} $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # clock gates split by region

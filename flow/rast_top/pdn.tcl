@@ -18,8 +18,14 @@ add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# straps over the SRAMs
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x128} \
+# straps over the SRAMs, every memory master that the design instantiates
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
   -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35

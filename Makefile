@@ -271,6 +271,8 @@ TOP = $(BUILD)/top
 TOP_ORFS_DIR = $(TOP)/orfs
 TOP_RESULTS = $(TOP_ORFS_DIR)/results/asap7/rast_top/base
 TOP_SLICE_VIEWS = $(addprefix $(SLICE_VIEWS)/,rast_slice.lef rast_slice_SS.lib rast_slice_FF.lib rast_slice_merge.gds)
+# a top on another build's slice (the compact derivative's) reads its views as they stand and never rebuilds them
+TOP_SLICE_VIEW_PREREQUISITES ?= $(TOP_SLICE_VIEWS)
 TOP_FLOW_FILES = $(wildcard flow/rast_top/*) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl spare_cells.tcl) $(TOP_SETTINGS_TCL)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -288,7 +290,7 @@ endif
 # top floorplan: outline, macros, scan swap, taps and grid
 top-floorplan: $(TOP)/rast_top.floorplan.def
 
-$(TOP)/floorplan.sha: $(TOP_SYNTH)/rast_top.v $(TOP_SLICE_VIEWS) FORCE
+$(TOP)/floorplan.sha: $(TOP_SYNTH)/rast_top.v $(TOP_SLICE_VIEW_PREREQUISITES) FORCE
 	$(call stamp,$(TOP_SYNTH)/rast_top.v $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP_FLOW_FILES),$(TOP_ORFS))
 
 $(TOP)/rast_top.floorplan.def: $(TOP)/floorplan.sha $(TOP_SYNTH)/rast_top.v
@@ -404,7 +406,7 @@ $(TOP_VIEWS)/rast_top.views.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_VIEWS)/rast_top_%.lib: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc $(SLICE_VIEWS)/rast_slice_%.lib flow/common/write_views.tcl
+$(TOP_VIEWS)/rast_top_%.lib: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc $(if $(TOP_SLICE_VIEW_PREREQUISITES),$(SLICE_VIEWS)/rast_slice_%.lib) flow/common/write_views.tcl
 	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* CORNERS=$(call view_corner,$*) VIEW_LIB=$(CURDIR)/$@ > $(TOP_VIEWS)/views_$*.log 2>&1 || { tail -30 $(TOP_VIEWS)/views_$*.log; exit 1; }
 
 $(TOP_VIEWS)/rast_top.lef: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views.sdc flow/common/write_views.tcl

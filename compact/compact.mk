@@ -35,10 +35,15 @@ compact-diff: compact-source
 
 # synthesis and layout of the derivative's top, on release 1.2's slice
 COMPACT_MAKE = $(MAKE) --no-print-directory GRADE=$(COMPACT_NAME) BUILD=$(COMPACT_BUILD) SLICE=$(BUILD)/slice \
-	TOP_DESIGN=$(COMPACT_SRC)/rast_top.json QUEUE_MACRO=fakeram_256x64
+	TOP_DESIGN=$(COMPACT_SRC)/rast_top.json QUEUE_MACRO=fakeram_256x64 TOP_SLICE_VIEW_PREREQUISITES=
 .PHONY: compact-top-synth compact-top
 compact-top-synth: compact-source
 	$(COMPACT_MAKE) top-synth
 
 compact-top: compact-source slice-views
 	$(COMPACT_MAKE) top-final top-views
+
+# one stage of the derivative's top while working: make compact-stage STAGE_TARGET=top-place
+compact-stage: compact-source
+	$(COMPACT_MAKE) $(STAGE_TARGET)
+.PHONY: compact-stage

@@ -37,8 +37,10 @@ proc stage_site {x y width} {
       set box [$row getBBox]
       set site [[$row getSite] getWidth]
       if {$x < [$box xMin] || $x > [$box xMax]} continue
+      # on the row's own site grid, which a row cut at a macro's halo may start off the core's
+      set start [expr {[$box xMin] + ($x - [$box xMin] + $site - 1) / $site * $site}]
       for {set step 0} {$step < 400} {incr step} {
-        set left [expr {$x + $step * $site}]
+        set left [expr {$start + $step * $site}]
         set right [expr {$left + $width}]
         if {$right > [$box xMax]} break
         set clear 1

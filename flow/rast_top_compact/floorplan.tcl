@@ -176,9 +176,12 @@ foreach first $macros {
 create_blockage -region [list $array_left $channel_bottom $core_right $channel_top] -soft
 
 # outer strips
-# The queue logic fills a small part of a strip. The caps keep the front end out of the strips during global
-# placement and are removed after it, because the legaliser's check refuses the taps that lie under them.
-set strip_density 25
+# The caps keep the front end out of the strips during global placement and are removed after it, because the
+# legaliser's check refuses the taps that lie under them. A strip has 7,380 um^2 of rows here, against 24,333 in
+# release 1.2, whose strips hold about 1,850 um^2 of cells each. At release 1.2's 25% the first placement pushed
+# 1,480 um^2 of queue cells into the front end and the loops through them missed by up to 233 ps, so the cap
+# leaves room for about twice the strip's logic.
+set strip_density 50
 create_blockage -region [list $array_left $core_bottom $core_right [expr {$channel_bottom - $slice_height}]] \
   -max_density $strip_density
 create_blockage -region [list $array_left [expr {$channel_top + $slice_height}] $core_right $core_top] \

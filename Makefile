@@ -415,11 +415,12 @@ $(TOP_VIEWS)/rast_top.lef: $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.views
 # the top's supply feed points at the assumed bumps, for sign-off's ir check, from the floorplan stage's list
 TOP_POWER_SOURCES = $(TOP_ORFS_DIR)/reports/asap7/rast_top/base/power_sources.toml
 .PHONY: top-sources sources-check-top
+TOP_SOURCES_TOML ?= signoff/rast_top.sources.toml
 top-sources: $(TOP)/rast_top.floorplan.def flow/common/power_sources_toml.py
-	python3 flow/common/power_sources_toml.py $(TOP_POWER_SOURCES) signoff/rast_top.sources.toml
+	python3 flow/common/power_sources_toml.py $(TOP_POWER_SOURCES) $(TOP_SOURCES_TOML)
 
 sources-check-top: top-final
-	python3 flow/common/power_sources_toml.py $(TOP_POWER_SOURCES) signoff/rast_top.sources.toml --check
+	python3 flow/common/power_sources_toml.py $(TOP_POWER_SOURCES) $(TOP_SOURCES_TOML) --check
 
 # release 1.2
 include eco/eco.mk
@@ -525,13 +526,14 @@ top-equiv:
 # own checks: a scan shift through every chain of a netlist, and no unknown control output after reset in the RTL
 .PHONY: slice-scan-shift top-scan-shift xstate
 CHECKS = $(BUILD)/checks
+TOP_SCAN_MODELS ?= tests/models/fakeram7_256x256.v tests/models/fakeram_256x128.v
 TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(TOP)/final/rast_top.v $(foreach stage,eco route grt cts place,$(TOP)/rast_top.$(stage).v)) $(TOP)/rast_top.place.v)
 
 slice-scan-shift:
 	SIM_EXE=$(SIM_EXE) checks/run_scan_shift.sh rast_slice $(CHECKS)/slice $(SLICE_FINAL)/rast_slice.v
 
 top-scan-shift:
-	SIM_EXE=$(SIM_EXE) SCAN_MODELS='tests/models/fakeram7_256x256.v tests/models/$(QUEUE_MACRO).v' \
+	SIM_EXE=$(SIM_EXE) SCAN_MODELS='$(TOP_SCAN_MODELS)' \
 	checks/run_scan_shift.sh rast_top $(CHECKS)/top $(TOP_SCAN_NETLIST) $(SLICE_FINAL)/rast_slice.v
 
 xstate:

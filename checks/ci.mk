@@ -4,8 +4,8 @@
 KIT_LEF_DIR = $(PLATFORM_DIR)/lef
 CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
-TOP_CHECK_LEFS = $(CHECK_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(KIT_LEF_DIR)/fakeram_256x128.lef \
-	$(CURDIR)/$(BUILD)/slice/views/rast_slice.lef
+TOP_CHECK_LEFS = $(CHECK_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(KIT_LEF_DIR)/$(QUEUE_MACRO).lef \
+	$(CURDIR)/$(SLICE)/views/rast_slice.lef
 SIGNOFF_JOBS ?= 8
 
 
@@ -101,7 +101,7 @@ floorplan-check-slice: slice-final
 	python3 checks/pending_filter.py floorplan_check_slice $$status $(BUILD)/slice/floorplan_check.log
 
 floorplan-check-top: top-final
-	LEVEL=rast_top CONFIG=flow/rast_top/config.mk SLICE_CHECK_LOG=$(BUILD)/slice/floorplan_check.log DEF=$(BUILD)/top/final/rast_top.def LEFS='$(TOP_CHECK_LEFS)' \
+	LEVEL=rast_top CONFIG=flow/rast_top/config.mk SLICE_CHECK_LOG=$(SLICE)/floorplan_check.log $(if $(FLOORPLAN_PLAN),FLOORPLAN_PLAN=$(FLOORPLAN_PLAN)) DEF=$(BUILD)/top/final/rast_top.def LEFS='$(TOP_CHECK_LEFS)' \
 	openroad -exit -no_splash -threads 4 checks/floorplan_check.tcl > $(BUILD)/top/floorplan_check.log 2>&1; \
 	status=$$?; grep -E '^(pass|FAIL|note|floorplan check)' $(BUILD)/top/floorplan_check.log; \
 	python3 checks/pending_filter.py floorplan_check_top $$status $(BUILD)/top/floorplan_check.log

@@ -18,7 +18,7 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(QUEUE_MACRO).lib
 
 # both levels as netlists
 read_verilog $::env(SLICE_NETLIST)

@@ -241,8 +241,22 @@ if {$level eq "rast_slice"} {
       lappend rams $inst
     }
   }
+  # the compact derivative builds each queue from two half-width macros in a shorter outline
+  set plan [expr {[info exists ::env(FLOORPLAN_PLAN)] ? $::env(FLOORPLAN_PLAN) : "block"}]
+  set planned_rams [dict get {block 24 compact 40} $plan]
   verdict [expr {[llength $slices] == 8}] "[llength $slices] slice instances (8)"
-  verdict [expr {[llength $rams] == 24}] "[llength $rams] SRAM macros (24)"
+  verdict [expr {[llength $rams] == $planned_rams}] "[llength $rams] SRAM macros ($planned_rams)"
+
+  # outline
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set ratio [expr {$die_width / $die_height}]
+  set outline [format "outline %.3f x %.3f um, %.0f um2, %.3f:1" $die_width $die_height [expr {$die_width * $die_height}] $ratio]
+  if {$plan eq "compact"} {
+    verdict [expr {$die_width * $die_height <= 180000 && abs($ratio - 2.32) < 0.005}] "$outline (at most 180000 um2, planned 2.32:1)"
+  } else {
+    puts "note $outline"
+  }
 
   set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
   set array_left [$die xMax]
@@ -289,6 +303,56 @@ if {$level eq "rast_slice"} {
       set where "outer strip"
     }
     verdict [expr {$unrotated && $placed && [$ram isFixed]}] "[$ram getName] $orient in the $where"
+  }
+
+  # macros where the derivative's plan puts them: depth macros in columns of 3, 3 and 2 from the edge logic, queue
+  # macros four a slice from two halos inside its west edge, two halos apart, against the core edge
+  if {$plan eq "compact"} {
+    set core [$block getCoreArea]
+    set core_left [um [$core xMin]]
+    set core_bottom [um [$core yMin]]
+    set core_top [um [$core yMax]]
+    set depth_height 84.0
+    set middle [expr {$core_bottom + round((($core_bottom + $core_top) / 2 - $depth_height / 2 - $core_bottom) / 0.048) * 0.048}]
+    set column_rows [list [list [expr {$core_top - $depth_height}] $middle $core_bottom] \
+                          [list [expr {$core_top - $depth_height}] $middle $core_bottom] \
+                          [list [expr {$core_top - $depth_height}] $core_bottom]]
+    set depth_slots {}
+    foreach rows $column_rows column {0 1 2} {
+      foreach y $rows {
+        lappend depth_slots [list [expr {$core_left + 21.6 + $column * (33.25 + 16.2)}] $y]
+      }
+    }
+    set slice_left {}
+    foreach slice $slices {
+      dict set slice_left [lindex [split [$slice getName] _] end] [um [[$slice getBBox] xMin]]
+    }
+    set off_plan {}
+    set checked 0
+    foreach ram $rams {
+      set name [string map {\\ ""} [$ram getName]]
+      set x [um [[$ram getBBox] xMin]]
+      set y [um [[$ram getBBox] yMin]]
+      if {[regexp {u_depth\.g_view\[(\d)\]\.g_bank\[(\d)\]} $name -> view bank]} {
+        lassign [lindex $depth_slots [expr {4 * $view + $bank}]] want_x want_y
+        set want_orient R0
+      } elseif {[regexp {g_queue\[(\d)\]\.u_(left|right)\.u_sram\.u_macro_(low|high)} $name -> index view half]} {
+        set position [expr {($view eq "right" ? 2 : 0) + ($half eq "high" ? 1 : 0)}]
+        set want_x [expr {[dict get $slice_left $index] + 4.32 + $position * (16.72 + 4.32)}]
+        set want_y [expr {$index < 4 ? $core_top - 42.0 : $core_bottom}]
+        set want_orient [expr {$index < 4 ? "R0" : "MX"}]
+      } else {
+        lappend off_plan "$name (no place in the plan)"
+        continue
+      }
+      incr checked
+      # the macro placer moves a macro by up to one M4 pitch to put its pins on the tracks (the mirrored south
+      # macros stand 0.024 um off the core edge, as release 1.2's do)
+      if {abs($x - $want_x) > 0.048 || abs($y - $want_y) > 0.048 || [$ram getOrient] ne $want_orient} {
+        lappend off_plan [format "%s at %.3f %.3f %s, planned %.3f %.3f %s" $name $x $y [$ram getOrient] $want_x $want_y $want_orient]
+      }
+    }
+    verdict [expr {$checked == 40 && [llength $off_plan] == 0}] "$checked macros where the derivative's plan puts them[expr {[llength $off_plan] ? ", not: [lrange $off_plan 0 2]" : ""}]"
   }
 
   # keep-outs

@@ -19,6 +19,8 @@ hold_margin=${FLAT_TIMING_HOLD_MARGIN:-0}
 latency_limit=${FLAT_TIMING_LATENCY_LIMIT:-650}
 skew_limit=${FLAT_TIMING_SKEW_LIMIT:-120}
 slvt_limit=${FLAT_TIMING_SLVT_LIMIT:-28}
+queue_macro=${FLAT_TIMING_QUEUE_MACRO:-fakeram_256x128}
+srams_expected=${FLAT_TIMING_SRAMS:-}
 start=$(date +%s)
 
 mkdir -p "$out"
@@ -82,7 +84,7 @@ launch() {
   mkdir -p "$dir"
   rm -f "$dir/figures.txt" "$dir/status" "$dir/usage.txt" "$dir/pid"
   (
-    CORNER=$corner SIGNOFF_MODE=$mode SDC=$sdc REPORT=$dir LIB_DIR=$lib_dir CLOCK_REPORT=$({ [ "$mode" = func ] || [ "$corner" = SS ]; } && echo 1 || echo 0) \
+    CORNER=$corner SIGNOFF_MODE=$mode SDC=$sdc REPORT=$dir LIB_DIR=$lib_dir QUEUE_MACRO=$queue_macro CLOCK_REPORT=$({ [ "$mode" = func ] || [ "$corner" = SS ]; } && echo 1 || echo 0) \
     TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef SLICE_NETLIST=$slice_netlist SLICE_SPEF=$slice_spef \
     timeout -k 60 "$limit" /usr/bin/time -f "%e %M" -o "$dir/usage.txt" \
       sta -no_init -no_splash -threads "$threads" -exit checks/flat_timing.tcl > "$dir/sta.log" 2>&1 &
@@ -220,6 +222,9 @@ if fetch func_SS $names; then
   if ! number "$min" || ! number "$mean" || ! number "$max"; then
     verdict 0 "clock insertion delay at SS: unparsed '$min' '$mean' '$max'"
     verdict 0 "clock skew at SS: unparsed '$min' '$max'"
+  elif [ -n "$srams_expected" ] && [ "$sram" -ne "$srams_expected" ]; then
+    verdict 0 "clock insertion delay at SS: $sram SRAM clock pins found, $srams_expected planned"
+    verdict 0 "clock skew at SS: $sram SRAM clock pins found, $srams_expected planned"
   elif [ "$top" -eq 0 ] || [ "$slice" -eq 0 ] || [ "$sram" -eq 0 ]; then
     verdict 0 "clock insertion delay at SS: clock pins found $top top, $slice slice, $sram SRAM, some level is missing"
     verdict 0 "clock skew at SS: clock pins found $top top, $slice slice, $sram SRAM, some level is missing"

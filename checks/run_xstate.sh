@@ -23,7 +23,7 @@ files = json.load(open(sys.argv[2]))["files"]
 for f in replace:
     if f not in map(os.path.basename, files):
         sys.exit("no RTL file named %s" % f)
-models = ["tests/models/ICGx1_ASAP7_75t_R.v", "tests/models/fakeram7_256x256.v", "tests/models/fakeram_256x128.v"]
+models = os.environ.get("XSTATE_MODELS", "tests/models/ICGx1_ASAP7_75t_R.v tests/models/fakeram7_256x256.v tests/models/fakeram_256x128.v").split()
 rtl = [replace.get(os.path.basename(f), f) for f in files]
 for f in rtl + models:
     if not os.path.isfile(f):

@@ -35,7 +35,8 @@ compact-diff: compact-source
 
 # synthesis and layout of the derivative's top, on release 1.2's slice
 COMPACT_MAKE = $(MAKE) --no-print-directory GRADE=$(COMPACT_NAME) BUILD=$(COMPACT_BUILD) SLICE=$(BUILD)/slice \
-	TOP_DESIGN=$(COMPACT_SRC)/rast_top.json QUEUE_MACRO=fakeram_256x64 TOP_SLICE_VIEW_PREREQUISITES=
+	TOP_DESIGN=$(COMPACT_SRC)/rast_top.json QUEUE_MACRO=fakeram_256x64 TOP_SLICE_VIEW_PREREQUISITES= \
+	TOP_SOURCES_TOML=signoff/rast_top_compact.sources.toml FLOORPLAN_PLAN=compact
 .PHONY: compact-top-synth compact-top
 compact-top-synth: compact-source
 	$(COMPACT_MAKE) top-synth
@@ -47,3 +48,41 @@ compact-top: compact-source slice-views
 compact-stage: compact-source
 	$(COMPACT_MAKE) $(STAGE_TARGET)
 .PHONY: compact-stage
+
+# the derivative's memory models: the bench's queue read log is declared by release 1.2's model file, the half-width
+# model fills it, and the macro clock check is bound to the macros
+COMPACT_MODELS = tests/models/fakeram7_256x256.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v \
+	tests/models/rast_macro_clock_check.sv
+COMPACT_CHECK_MAKE = $(COMPACT_MAKE) TOP_SCAN_MODELS='$(COMPACT_MODELS)'
+
+# own checks of the derivative, as release 1.2's top has them
+.PHONY: compact-floorplan-check compact-route-drc compact-equiv compact-scan-shift compact-xstate compact-flat-timing \
+	compact-sources compact-checks
+compact-floorplan-check: compact-source
+	status=0; \
+	$(COMPACT_CHECK_MAKE) floorplan-check-top || status=1; \
+	$(COMPACT_CHECK_MAKE) sources-check-top || status=1; \
+	exit $$status
+
+compact-sources: compact-source
+	$(COMPACT_MAKE) top-sources
+
+compact-route-drc: compact-source
+	$(COMPACT_CHECK_MAKE) route-drc-top
+
+compact-equiv: compact-source
+	$(COMPACT_CHECK_MAKE) equiv-check-top
+
+compact-scan-shift: compact-source
+	$(COMPACT_CHECK_MAKE) top-scan-shift
+
+compact-xstate: compact-source
+	SIM_EXE=$(SIM_EXE) XSTATE_DESIGN=$(COMPACT_SRC)/rast_top.json \
+	XSTATE_MODELS='tests/models/ICGx1_ASAP7_75t_R.v $(COMPACT_MODELS)' checks/run_xstate.sh $(COMPACT_BUILD)/checks/xstate
+
+compact-flat-timing:
+	FLAT_TIMING_TOP_NETLIST=$(COMPACT_BUILD)/top/final/rast_top.v FLAT_TIMING_TOP_SPEF=$(COMPACT_BUILD)/top/final/rast_top.spef \
+	FLAT_TIMING_FUNC_SDC=constraints/rast_top_compact.func.sdc FLAT_TIMING_SHIFT_SDC=constraints/rast_top_compact.shift.sdc \
+	FLAT_TIMING_QUEUE_MACRO=fakeram_256x64 FLAT_TIMING_SRAMS=40 checks/run_flat_timing.sh $(COMPACT_BUILD)/checks/flat
+
+compact-checks: compact-diff compact-floorplan-check compact-route-drc compact-equiv compact-scan-shift compact-xstate compact-flat-timing

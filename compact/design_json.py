@@ -35,6 +35,9 @@ if "fakeram_256x128" not in design["macros"]:
     sys.exit(f"design_json: {source} lists no fakeram_256x128")
 design["macros"] = ["fakeram_256x64" if name == "fakeram_256x128" else name for name in design["macros"]]
 design["flow"]["config"] = config
+if design["flow"]["sdc"] != ["constraints/rast_top.func.sdc"]:
+    sys.exit(f"design_json: {source} names {design['flow']['sdc']}, not release 1.2's constraints")
+design["flow"]["sdc"] = ["constraints/rast_top_compact.func.sdc"]
 
 for path in design["files"] + design["bench"]["files"] + [design["model"]]:
     if not os.path.exists(path):

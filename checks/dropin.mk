@@ -1,10 +1,15 @@
 # release 1.2 must stay as built: its final files against the committed digests
 RELEASE_1_2_DIGESTS ?= runs/release_1.2_digests.txt
 
-.PHONY: release-1.2-check dropin-check
+.PHONY: release-1.2-check release-1.3-check dropin-check
 
 release-1.2-check:
 	python3 flow/common/release_digests.py check $(BUILD) $(RELEASE_1_2_DIGESTS)
+
+# and so must the 1.50 GHz grade of release 1.3, both of its levels
+RELEASE_1_3_DIGESTS ?= runs/release_1.3_digests.txt
+release-1.3-check:
+	python3 flow/common/release_digests.py check $(BUILD) $(RELEASE_1_3_DIGESTS) --levels 1g50/slice/final/rast_slice 1g50/top/final/rast_top
 
 # the 1g50 grade must drop in where release 1.2 sits: the same abstracts, the same M8 and M9
 # straps and die, and the same feed points

@@ -1,7 +1,9 @@
 """Write, or check, the SHA-256 list of a release's final files (DEF, netlist, SPEF and GDS of each level).
 
-usage: python3 flow/common/release_digests.py write BUILD LIST [--origin TEXT]
-       python3 flow/common/release_digests.py check BUILD LIST
+usage: python3 flow/common/release_digests.py write BUILD LIST [--origin TEXT] [--levels LEVEL...]
+       python3 flow/common/release_digests.py check BUILD LIST [--levels LEVEL...]
+
+LEVEL is a final file's path under BUILD without its suffix; the default is release 1.2's three levels.
 """
 import argparse
 import hashlib
@@ -83,7 +85,7 @@ def gds_digest(path):
 
 
 def expected_files():
-    return [(level + suffix, MASKED if suffix == ".gds" else RAW) for level in LEVELS for suffix in SUFFIXES]
+    return [(level + suffix, MASKED if suffix == ".gds" else RAW) for level in args.levels for suffix in SUFFIXES]
 
 
 def digest_of(build, name, kind):
@@ -93,11 +95,13 @@ def digest_of(build, name, kind):
 
 def write(build, target, origin):
     lines = ["# Generated, not edited: the SHA-256 of each level's final DEF, netlist, SPEF and GDS, written by",
-             f"#   python3 flow/common/release_digests.py write BUILD {target}",
+             f"#   python3 flow/common/release_digests.py write BUILD {target}"
+             + ("" if args.levels == LEVELS else " --levels " + " ".join(args.levels)),
              f"# with BUILD {origin}.",
              f"# Lines marked {MASKED} hash the GDS with the twelve date fields of every BGNLIB and BGNSTR",
              "# record set to zero, because the GDS writer stamps the time of writing there. The other files",
-             f"# are hashed as written. 'python3 flow/common/release_digests.py check BUILD {target}' compares",
+             f"# are hashed as written. 'python3 flow/common/release_digests.py check BUILD {target}"
+             + ("" if args.levels == LEVELS else " --levels " + " ".join(args.levels)) + "' compares",
              "# a build folder with this list.",
              "# SHA-256, kind, file under BUILD"]
     header = len(lines)
@@ -131,6 +135,7 @@ def check(build, target):
     except OSError as error:
         sys.exit(f"FAIL release digests: cannot read {target}: {error}")
     failed = 0
+    equal = 0
     for name, kind in expected_files():
         path = build / name
         if name not in listed:
@@ -156,11 +161,12 @@ def check(build, target):
                 failed += 1
             else:
                 print(f"pass {name}: {value} ({kind})")
+                equal += 1
     for name in listed:
         print(f"FAIL {name}: listed in {target} but not a release file")
         failed += 1
     total = len(expected_files())
-    print(f"release digests of {build} against {target}: {total - failed} of {total} files equal, {failed} failed")
+    print(f"release digests of {build} against {target}: {equal} of {total} files equal, {failed} failed")
     return failed
 
 
@@ -169,6 +175,7 @@ parser.add_argument("mode", choices=["write", "check"])
 parser.add_argument("build", type=Path)
 parser.add_argument("list")
 parser.add_argument("--origin", help="what BUILD was, for the list's header (write only)")
+parser.add_argument("--levels", nargs="+", default=LEVELS, help="final files under BUILD, without suffix")
 args = parser.parse_args()
 
 if args.mode == "write":

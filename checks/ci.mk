@@ -12,17 +12,22 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test signoff function-slice function-top function-eco layout-slice layout-top layout-eco route-drc-eco route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
 
 # Two chains run side by side, each a serial make with the flow's pinned thread counts: release 1.1 and 1.2 in the
-# foreground, the 1.50 GHz grade under its own build folder in the background, its output printed when it ends. They
-# share only the patched sources, made first. Each chain stops at its own first failure and not at the other's; the
-# drop-in comparison reads both levels' views and runs after them in any case, and the target fails if anything did.
+# foreground, and in the background the 1.50 GHz grade under its own build folder and then the compact derivative,
+# whose top stands on release 1.2's slice, their output printed when they end. They share the patched sources and
+# release 1.2's slice views, made first. Each chain stops at its own first failure and not at the other's; the
+# drop-in comparison reads both grades' views and runs after them in any case, and the target fails if anything did.
 CI_GRADE_LOG = $(BUILD)/ci_grade.log
+CI_COMPACT_LOG = $(BUILD)/ci_compact.log
 test:
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source slice-views
 	status=0; \
-	$(MAKE) --no-print-directory test-grade > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory test-grade > $(CI_GRADE_LOG) 2>&1; grade=$$?; \
+	  $(MAKE) --no-print-directory test-compact > $(CI_COMPACT_LOG) 2>&1; compact=$$?; \
+	  [ $$grade -eq 0 ] && [ $$compact -eq 0 ]; } & side=$$!; \
 	$(MAKE) --no-print-directory test-release || status=1; \
-	wait $$grade || { status=1; echo "CI: the grade's chain failed"; }; \
+	wait $$side || { status=1; echo "CI: the grade's or the derivative's chain failed"; }; \
 	echo "CI: output of the grade's chain ($(CI_GRADE_LOG))"; cat $(CI_GRADE_LOG); \
+	echo "CI: output of the derivative's chain ($(CI_COMPACT_LOG))"; cat $(CI_COMPACT_LOG); \
 	$(MAKE) --no-print-directory dropin-check || status=1; \
 	exit $$status
 
@@ -111,14 +116,16 @@ floorplan-check-top: top-final
 flat-timing:
 	checks/run_flat_timing.sh $(CHECKS)/flat
 
-# every level from its sources: release 1.1's top, release 1.2's metal-only change of it and the 1.50 GHz grade of
-# both levels, the whole sign-off of each with the release bars, then the own checks; the two slices are signed off
-# side by side, then the tops, each after its slice, whose report it reads; every step runs, and the target fails if
-# any of them did. Three top sign-offs side by side ran out of the machine's 47 GB in run 043, and the kernel ended
-# the ECO top's, so release 1.1's top and the grade's run side by side and the ECO top's after them.
+# every level from its sources: release 1.1's top, release 1.2's metal-only change of it, the 1.50 GHz grade of
+# both levels and the compact derivative's top, the whole sign-off of each with the release bars, then the own checks
+# and both releases' digests; the two slices are signed off side by side, then the tops, each after its slice, whose
+# report it reads; every step runs, and the target fails if any of them did. Three top sign-offs side by side ran out
+# of the machine's 47 GB in run 043, and the kernel ended the ECO top's, so the tops run two at a time: release 1.1's
+# and the grade's, then the ECO top's and the derivative's.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 SIGNOFF_SIDE_JOBS ?= 5
-signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff grade-slice grade-top grade-handoff
+signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff grade-slice grade-top grade-handoff \
+	compact-top compact-handoff
 	status=0; mkdir -p $(SIGNOFF_LOGS); \
 	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice.log 2>&1 & slice=$$!; \
 	signoff run signoff/rast_slice_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice_1g50.log 2>&1 & grade=$$!; \
@@ -126,11 +133,13 @@ signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout 
 	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top.log 2>&1 & top=$$!; \
 	signoff run signoff/rast_top_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_1g50.log 2>&1 & gradetop=$$!; \
 	wait $$top || status=1; wait $$gradetop || status=1; \
-	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/rast_top_eco.log 2>&1 || status=1; \
-	for level in rast_slice rast_slice_1g50 rast_top rast_top_eco rast_top_1g50; do cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/rast_top_compact.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_compact.log 2>&1 & compact=$$!; \
+	wait $$eco || status=1; wait $$compact || status=1; \
+	for level in rast_slice rast_slice_1g50 rast_top rast_top_eco rast_top_1g50 rast_top_compact; do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing \
 	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing eco-timing release-1.2-check \
-	  grade-checks grade-correlation; do \
+	  grade-checks grade-correlation release-1.3-check compact-checks compact-unit compact-correlation; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -86,3 +86,42 @@ compact-flat-timing:
 	FLAT_TIMING_QUEUE_MACRO=fakeram_256x64 FLAT_TIMING_SRAMS=40 checks/run_flat_timing.sh $(COMPACT_BUILD)/checks/flat
 
 compact-checks: compact-diff compact-floorplan-check compact-route-drc compact-equiv compact-scan-shift compact-xstate compact-flat-timing
+
+# the flow's timing of the derivative's final layout against sign-off's, endpoint by endpoint, as for the grade
+COMPACT_CORRELATION = $(COMPACT_BUILD)/correlation
+COMPACT_SIGNOFF ?= $(BUILD)/signoff/rast_top_compact
+.PHONY: compact-correlation
+compact-correlation: compact-source
+	$(COMPACT_MAKE) correlation-top CORR_FIXES=order CORR_TOP_SIGNOFF=$(COMPACT_SIGNOFF) \
+	  CORR_TOP_ODB=$(COMPACT_BUILD)/top/final/rast_top.odb CORR_TOP_SPEF=$(COMPACT_BUILD)/top/final/rast_top.spef \
+	  CORR_TOP_SDC=constraints/rast_top_compact.func.sdc CORR_TOP_OUT=$(COMPACT_CORRELATION)/top
+
+# hand-off set of the derivative, its top alone (the slice is release 1.2's), named as in release 1.2's set so that
+# the manifest marks each file as the same as release 1.2's or changed; its SDCs stand under release 1.2's names
+COMPACT_HANDOFF = $(BUILD)/handoff_$(COMPACT_NAME)
+COMPACT_TOP = $(COMPACT_BUILD)/top
+.PHONY: compact-handoff
+compact-handoff: handoff
+	rm -rf $(COMPACT_HANDOFF)
+	mkdir -p $(COMPACT_HANDOFF)/rast_top
+	cp $(COMPACT_TOP)/final/rast_top.gds $(COMPACT_TOP)/views/rast_top.lef $(foreach corner,SS TT FF,$(COMPACT_TOP)/views/rast_top_$(corner).lib) \
+	  $(COMPACT_TOP)/final/rast_top.v $(COMPACT_TOP)/final/rast_top.spef $(COMPACT_HANDOFF)/rast_top/
+	cp constraints/rast_top_$(COMPACT_NAME).func.sdc $(COMPACT_HANDOFF)/rast_top/rast_top.func.sdc
+	cp constraints/rast_top_$(COMPACT_NAME).shift.sdc $(COMPACT_HANDOFF)/rast_top/rast_top.shift.sdc
+	python3 flow/common/pin_table.py $(COMPACT_HANDOFF)/rast_top/rast_top.lef > $(COMPACT_HANDOFF)/rast_top/rast_top.pins.txt
+	python3 flow/common/manifest.py $(COMPACT_HANDOFF) $(COMPACT_HANDOFF)/MANIFEST.txt --previous $(HANDOFF) --previous-name "release 1.2"
+	grep -E ' (same|changed|new) +rast_' $(COMPACT_HANDOFF)/MANIFEST.txt
+
+# the derivative's layout in CI, judged as the grade's top is, and its function on the derivative's sources
+.PHONY: compact-layout compact-function compact-unit test-compact
+compact-layout: compact-top
+	signoff run signoff/$(COMPACT_LEVEL).toml --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_layout
+
+compact-function: compact-source
+	signoff run signoff/$(COMPACT_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_function
+
+COMPACT_LEVEL = rast_top_compact
+test-compact: compact-diff compact-unit compact-function compact-layout compact-route-drc compact-floorplan-check compact-equiv
+
+compact-unit: compact-source
+	tests/unit/compact/run.sh $(COMPACT_BUILD)/unit

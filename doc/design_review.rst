@@ -149,3 +149,43 @@ The grade's work order and its limits were read against the requirements and rel
      - The correlation and the hold margin were to be measured on release 1.2's layouts, but the grade's clock tree differs, and a class could miss 3 ps by being listed.
      - Measured again on the grade's first routed and final layouts, with the hold margin per class taken from them; a class over 3 ps is a missed target in the README's table.
      - ``make grade-correlation`` and run 042
+
+Release 1.4, the compact derivative
+-----------------------------------
+
+The derivative's work order, its plan section and its locked limits were read against the requirements, release 1.2's floorplan and records and the kit's macro views before the work began, for faults in operation, at limits and mode changes, and against the budgets. Each finding was fixed in the order, the plan or the limits before the work started. The last column gives the test or run of release 1.4 that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - high
+     - Every target of the specification was promised, but at 1.6:1 and 180,000 um^2 the die could be at most 536.7 um wide, while the slice array, depth columns and margins need 562.9 um. A 2.3:1 outline would have passed unseen, since sign-off checks only the area.
+     - The outline is the one thing that the derivative changes by intent, and every other target still holds. The floorplan check reports the ratio, and the documents give it.
+     - ``make compact-floorplan-check``: 641.358 x 276.48 um, 177,323 um^2, 2.320:1 (run 046)
+   * - D2
+     - high
+     - ``rast_clock_gate`` is an ICGx1. A macro clock pin is 25 fF and a pair 50 fF, over the ICGx1's 46 fF, and its output slew at 23 fF is about 200 ps at TT, so every gated macro clock would fail slew, and an insertion budget of one stage would be short by one.
+     - Each gate is followed by the tree builder's own buffers to its macros, and the insertion and skew budget counts the gate and a buffer stage (Barmouth-RAST specification, Compact derivative, Clock tree).
+     - sign-off ``electrical`` (slew and capacitance) and the flat timing check's insertion and skew over all 40 SRAM clock pins (``make compact-flat-timing``)
+   * - D3
+     - medium
+     - Release 1.2 places a queue macro 2.16 um east of its entry pins. The right entry pins end about 67 um from the slice's west edge, so a pair with a pin gap would end near 105 um against the slice's 97.956 um, outside the die at slices 3 and 7.
+     - The four macros of a slice stand two halos apart from two halos inside its west edge (Barmouth-RAST specification, Compact derivative, Queue macros), ``rd_out`` of each half runs along the band, and the feeder path is timed for that route.
+     - ``make compact-floorplan-check`` (40 macros where the plan puts them) and sign-off ``slack`` on the feeder paths
+   * - D4
+     - medium
+     - A gate whose enable is tied high leaves function, read data and the power goal passing, because the macros ignore edges with their chip enable low and a unit test that compares read data alone cannot see it.
+     - A check bound to every macro fails on a rising clock edge in mode ``func`` in a cycle whose chip enable is low, on the RTL and on the netlists, and the unit test covers both wrappers and fails on a gate enable tied high. The power goal stays the block's bound, and the README gives the estimate beside the measured figure.
+     - the bench on the RTL and in sign-off's ``gatesim`` on both netlists with the check; ``make compact-unit`` seen failing on a tied gate and on a wrong half address (Barmouth-RAST testbench, Compact derivative)
+   * - D5
+     - low
+     - The order cited the design review's section on the derivative before that section was written.
+     - The section was written before the order was issued.
+     - this table

@@ -1,0 +1,84 @@
+Run 046: layouts of the compact derivative
+==========================================
+
+Run 046 lays out the compact derivative's top from its plan (Barmouth-RAST specification, Compact derivative) on release 1.2's final slice, with release 1.2's top scripts where they serve and the derivative's own floorplan. Each try changed what the paths, the placement picture or the cell counts of the try before pointed at. The flow's figures are its stage reports (both corners in one session, placement estimates up to the tree, the router's extraction after routing); sign-off's are its ``slack`` check, run on its own (``--only slack``, own output folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Stage
+     - Flow setup / hold (ps)
+     - Result
+   * - 046a
+     - the plan's floorplan, release 1.2's settings
+     - placement
+     - -233.2 (TNS -4,650.4) / +13.7 at SS, hold -11.0 at FF
+     - 1,480 um^2 of queue cells placed in the front end and the west region, 770 um^2 in each strip; stopped at placement
+   * - 046b
+     - strip density cap 50% instead of 25%
+     - placement
+     - -119.6 (TNS -800.7) / -12.9 at FF
+     - 549 um^2 of queue cells outside the strips; carried on
+   * -
+     -
+     - clock tree
+     - -40.8 (TNS -633.5) / +5.2 at FF
+     - the slices' scan inputs from the west edge at -9 to -41 ps, on estimates
+   * -
+     -
+     - global route
+     - -2.2 (TNS -3.3) / -0.9 at FF
+     - 331 gcell edges over the adjusted capacity, all with free tracks, as in release 1.2
+   * -
+     -
+     - routed, ECO, final
+     - +11.6 / +11.5
+     - 0 router DRC violations; sign-off ``slack`` +23.9 / +7.0 ps
+
+046a
+----
+
+The first placement missed by 233 ps on a loop through ``u_back.g_queue[3].u_right.release_slot_index[3]``, whose hold multiplexer took the register's output through an inverter placed at x = 232 um in the front end column and back to the register at x = 543 um over the slice row channel, 800 ps of repeaters. The next worst paths were the queues' ``pressure``, ``read`` and pointer registers of slices 6 and 7, with slews up to 293 ps on nets that crossed the die. Counted by instance name, 1,480 um^2 of the queues' registers and gates stood outside the strips and 770 um^2 in each strip, where release 1.2's final placement (run 045's build) has 1,850 um^2 in each strip and 123 um^2 outside.
+
+The strips of the derivative hold 7,380 um^2 of rows each against release 1.2's 24,333 um^2, because the macros are half as tall and there are twice as many of them. The global placer's density cap of 25% on the strips, release 1.2's setting, then leaves room for 1,845 um^2, about what the queue logic needs on average and less than it needs beside its macros, so the placer moved it out. The cap exists to keep the front end out of the strips and has no other use.
+
+.. code-block:: text
+
+   -233.2 u_back.g_queue[3].u_right.release_slot_index[3]$_DFFE_PP_/D
+   -219.1 u_back.g_queue[6].u_left.pressure$_DFF_P_/D
+   -168.0 u_back.g_queue[6].u_left.read$_DFF_P_/D
+   -165.1 u_back.g_queue[7].u_left.pressure$_DFF_P_/D
+   -112.3 u_back.g_queue[3].u_left.u_sram.u_macro_low/wd_in[4]
+
+The same try found the release stage's 80 registers off their rows' site grid (``DPL-0006``): the script steps from the array's edge in whole sites, and the band's rows of the derivative start at a depth macro's halo, which is not a whole number of sites from the array. The registers now start from their row's own grid. Release 1.2's rows start on that grid, so its layout does not change.
+
+046b
+----
+
+With the cap at 50% the placement's worst path is -119.6 ps, from ``u_back.row_tile_y[9]`` through the tile decode to ``u_back.g_queue[7].u_right.pressure``, across the array to its east end, against release 1.2's -98.3 ps at the same stage. After the tree the slices' scan inputs from the west edge (``u_slice_1``, ``u_slice_5``) read -9 to -41 ps on the placement estimates: the die is 68 um wider, and the ports' input budget counts from the mean arrival, whose estimate at this stage is a late strip register (626 ps against the slice pins' 350 ps). The repair at global route met them. The routed top has no router DRC violation, and the flow reads +11.6 ps of setup at SS and +11.5 ps of hold at FF after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock group, estimates after the tree
+     - Sinks
+     - Mean arrival (ps)
+   * - slice clock pins
+     - 8
+     - 398.5 (release 1.2: 365.3)
+   * - west groups and gates
+     - 9,260
+     - 570.2 to 576.0
+   * - strip groups and gates
+     - 4,986
+     - 608.8 to 624.7
+   * - SRAM clock pins, behind their gates
+     - 40
+     - 607.6 (560.0 to 626.0)
+   * - target, registers and SRAMs
+     -
+     - 572.3 and 562.3
+
+The slice pins arrive 33 ps later than in release 1.2, one more trunk stage over a trunk 68 um longer. The clock trunk's first repeater would have stood on the middle macro of the second depth column and was placed at the nearest row end, at x = 69.9 um, so the trunk's first two repeaters are 106 um apart.

@@ -216,6 +216,29 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
+# buffered delay cells where a routed one breaks the slew limit
+# Each queue address and write enable of the compact derivative drives two macros, and hold repair put its weakest
+# delay cell on some of them, whose output slews the routed top read at up to 367 ps against the kit's 320 ps
+# (run 046b). The kit's delay cells all have the same weak output stage, so a larger one does not help. Where
+# ECO_DELAY_CELL_SLEW (ps) is set, a further round is also due while any slew limit is broken, and each delay cell
+# whose output slew is over that figure drives its loads through a buffer (ECO_SLEW_BUFFER), which only adds delay.
+proc buffered_delay_cells {limit} {
+  set buffered 0
+  foreach inst [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_L"] {
+    set output [get_pins [get_full_name $inst]/Y]
+    set slew [get_property $output slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {![llength $loads]} continue
+    set name slew_buf_[incr ::slew_buffers]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -buffer_name $name -net_name $name
+    incr buffered
+  }
+  return $buffered
+}
+set slew_limit [expr {[env_var_exists_and_non_empty ECO_DELAY_CELL_SLEW] ? $::env(ECO_DELAY_CELL_SLEW) : ""}]
+set ::slew_buffers 0
+
 # further rounds where the routed wires of the new cells leave a hold miss
 # The repair times its new cells on global routes. In run 037, with hold padded to the margin and no further, a
 # port path that met 5 ps of hold on its global route read -3.5 ps once routed. Each further round extracts the
@@ -228,13 +251,17 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
   }
   set hold [worst_slack -min]
+  set slew_misses [expr {$slew_limit eq "" ? 0 : [sta::max_slew_violation_count]}]
   puts [format "eco round %d: setup %.1f, hold %.1f" $round [worst_slack -max] $hold]
-  if {$hold >= $::env(HOLD_SLACK_MARGIN)} {
+  if {$hold >= $::env(HOLD_SLACK_MARGIN) && $slew_misses == 0} {
     break
   }
   global_route
   global_route -start_incremental
   repair_setup_then_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {$slew_limit ne ""} {
+    puts "eco round $round: $slew_misses pins over their slew limit, [buffered_delay_cells $slew_limit] delay cells buffered"
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

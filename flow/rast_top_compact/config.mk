@@ -21,3 +21,10 @@ export MACRO_PLACEMENT_TCL = $(COMPACT_REPO_DIR)/flow/rast_top_compact/floorplan
 export CLOCK_HOLD_UNCERTAINTY = 8
 export ECO_MACRO_HOLD_MARGIN = 8
 export ECO_SKEW_ROUNDS = 2
+
+# the top's own chain inputs keep their port buffers once stitched (run 046b lost scan_in[44]'s)
+export KEEP_SCAN_PORT_BUFFERS = scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] \
+                                scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44]
+# the kit's slew limit on the delay cells that hold repair puts on the queues' shared inputs, and their buffer (run 046b)
+export ECO_DELAY_CELL_SLEW = 320
+export ECO_SLEW_BUFFER = BUFx2_ASAP7_75t_L

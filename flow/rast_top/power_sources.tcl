@@ -13,7 +13,14 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend straps($net) [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        lappend straps($net) $x
+        set span [list [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+        if {[info exists extent($net,$x)]} {
+          set span [list [expr {min([lindex $span 0], [lindex $extent($net,$x) 0])}] \
+                         [expr {max([lindex $span 1], [lindex $extent($net,$x) 1])}]]
+        }
+        set extent($net,$x) $span
       }
     }
   }
@@ -32,8 +39,11 @@ foreach net {VDD VSS} offset [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pit
         if {abs($strap - $x) > $pad_size / 2} {
           continue
         }
+        # a pad at the die's edge feeds only the part of the strap under it
+        lassign $extent($net,$strap) bottom top
         for {set point 0} {$point < $points_per_strap} {incr point} {
           set point_y [expr {$y - $pad_size / 2 + $pad_size * ($point + 0.5) / $points_per_strap}]
+          if {$point_y < $bottom || $point_y > $top} continue
           lappend points [format {["M9", %.3f, %.3f]} $strap $point_y]
         }
       }

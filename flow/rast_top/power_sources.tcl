@@ -16,11 +16,11 @@ foreach net {VDD VSS} {
         set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
         lappend straps($net) $x
         set span [list [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
-        if {[info exists extent($net,$x)]} {
-          set span [list [expr {min([lindex $span 0], [lindex $extent($net,$x) 0])}] \
-                         [expr {max([lindex $span 1], [lindex $extent($net,$x) 1])}]]
+        if {[info exists strap_extent($net,$x)]} {
+          set span [list [expr {min([lindex $span 0], [lindex $strap_extent($net,$x) 0])}] \
+                         [expr {max([lindex $span 1], [lindex $strap_extent($net,$x) 1])}]]
         }
-        set extent($net,$x) $span
+        set strap_extent($net,$x) $span
       }
     }
   }
@@ -40,7 +40,7 @@ foreach net {VDD VSS} offset [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pit
           continue
         }
         # a pad at the die's edge feeds only the part of the strap under it
-        lassign $extent($net,$strap) bottom top
+        lassign $strap_extent($net,$strap) bottom top
         for {set point 0} {$point < $points_per_strap} {incr point} {
           set point_y [expr {$y - $pad_size / 2 + $pad_size * ($point + 0.5) / $points_per_strap}]
           if {$point_y < $bottom || $point_y > $top} continue

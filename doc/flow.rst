@@ -220,6 +220,35 @@ The 1.50 GHz grade
 
 ``make grade-retime`` times release 1.2's final layouts at the grade's period, and ``make grade-correlation`` times the grade's final layouts endpoint by endpoint against sign-off's ``slack`` check. ``make grade-checks`` runs the grade's own checks and ``make dropin-check`` compares its abstracts, supply straps and feed points with release 1.2's.
 
+The compact derivative
+----------------------
+
+``compact/compact.mk`` builds the compact derivative's top (Barmouth-RAST specification, Compact derivative) under ``build/compact``, by calling make again with ``GRADE=compact``, ``QUEUE_MACRO=fakeram_256x64`` and release 1.2's slice build (``SLICE=build/slice``), whose views the top reads as they stand and never rebuilds. ``make compact-source`` applies ``compact/release_1.4.patch`` to a copy of release 1.2's patched sources, and ``make compact-diff`` fails if the copy differs from release 1.2's in any file but the two memory wrappers and the two modules that feed them ``scan_en``. The derivative takes release 1.2's top scripts and settings and the grade's final extraction, port references and ECO hold margins, and adds these settings (``flow/rast_top_compact/config.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Derivative
+     - Reason
+   * - floorplan
+     - ``flow/rast_top_compact/floorplan.tcl``: three depth columns of 3, 3 and 2 macros, four queue macros a slice in one row
+     - the plan's outline and queue rule; release 1.2's rule places a queue macro beside its entry pins, which has no room for two a view
+   * - strip density cap at global placement
+     - 50%
+     - a strip has 7,380 um^2 of rows against release 1.2's 24,333, and 25% pushed the queue logic into the front end (run 046a)
+   * - scan input buffers
+     - each of the top's own chain inputs gets a kept port buffer once stitched (``KEEP_SCAN_PORT_BUFFERS``)
+     - the timing-driven placement took out ``scan_in[44]``'s, which sign-off's ``electrical`` check refuses (run 046b)
+   * - delay cells on shared memory inputs
+     - the ECO puts a BUFx2 behind a delay cell whose routed output slew is over 320 ps (``ECO_DELAY_CELL_SLEW``, ``ECO_SLEW_BUFFER``)
+     - hold repair put HB1xp67 cells on queue addresses that drive two macros, read at up to 367 ps (run 046b)
+   * - constraints
+     - ``constraints/rast_top_compact.func.sdc`` and ``.shift.sdc``, release 1.2's with the memory derates on the derivative's masters
+     - the SDC names the memory masters
+
+The clock hooks hang a gated macro's clock gate on its region's SRAM branch in the place where release 1.2 hangs the macro's clock pin, and pad it until the macros behind it meet the SRAM target. A trunk repeater that would stand on a macro takes the nearest row end at the trunk's height. The grid's SRAM straps cover every memory master that the design instantiates, the release stage's registers stand on their rows' own site grid, and the feed points lie only on the strap under each pad. None of these changes release 1.2's or the grade's layout, which ``make release-1.2-check`` and ``make release-1.3-check`` show against the digests of runs 040 and 045. ``make compact-checks`` runs the derivative's own checks, ``make compact-unit`` the memory wrappers' unit test and ``make compact-correlation`` the flow against sign-off on the derivative's final layout.
+
 Slice port budgets
 ------------------
 

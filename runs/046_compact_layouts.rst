@@ -35,7 +35,22 @@ Run 046 lays out the compact derivative's top from its plan (Barmouth-RAST speci
      -
      - routed, ECO, final
      - +11.6 / +11.5
-     - 0 router DRC violations; sign-off ``slack`` +23.9 / +7.0 ps
+     - 0 router DRC violations; sign-off ``slack`` +23.9 / +7.0 ps; ``electrical`` refused seven delay cells' output slews and ``scan_in[44]``'s missing port buffer, and ``ir`` a feed point beyond the VSS straps
+   * - 046c
+     - the top's own chain inputs keep a port buffer after the stitch; the ECO buffers a delay cell whose routed output slew breaks 320 ps; feed points only on the strap under each pad
+     - placement
+     - -71.6 (TNS -1,686.5) / -12.8 at FF
+     - the slices' scan inputs and the queue occupancy of slice 7 worst
+   * -
+     -
+     - global route
+     - -17.7 (TNS -69.9) / +4.3 at FF
+     - the depth store's wait gate enable (``u_back.u_depth.u_wait_gate``) worst, then slice 3's release timers
+   * -
+     -
+     - routed, ECO, final
+     - +3.6 / +12.1
+     - seven delay cells buffered in the ECO's second round; sign-off ``slack`` +13.3 / +8.3 ps, ``electrical`` passes (13 of 13)
 
 046a
 ----
@@ -82,3 +97,10 @@ With the cap at 50% the placement's worst path is -119.6 ps, from ``u_back.row_t
      - 572.3 and 562.3
 
 The slice pins arrive 33 ps later than in release 1.2, one more trunk stage over a trunk 68 um longer. The clock trunk's first repeater would have stood on the middle macro of the second depth column and was placed at the nearest row end, at x = 69.9 um, so the trunk's first two repeaters are 106 um apart.
+
+046c
+----
+
+Sign-off's ``electrical`` check refused 046b on three counts. Seven HB1xp67 delay cells that hold repair put on the queues' shared address and write enable nets, each of which drives two macros, had output slews of 320.9 to 362.9 ps against the kit's 320 ps. The flow's own extraction read them alike (320.4 to 366.6 ps), so the fault was the repair's, on global routes, and not the extraction's. The kit's larger delay cells have the same output stage (HB2xp67 to HB4xp67 read 367 to 371 ps on the same net, BUFx4f 68 ps), so the ECO now puts a BUFx2 behind such a cell, which only adds delay, in a further round that runs while any slew limit is broken (``ECO_DELAY_CELL_SLEW``, ``ECO_SLEW_BUFFER``). The timing-driven placement had also taken out the port buffer of ``scan_in[44]``, which then drove its chain head directly; the top's own chain inputs now get a kept port buffer once stitched (``KEEP_SCAN_PORT_BUFFERS``). Sign-off's ``ir`` check refused a VSS feed point at y = 275.333 um, since the top row of VSS pads, at y = 270 um, reaches past the straps' end at the core's 274.32 um; the hook now writes only points that lie on the strap under a pad, 460 VSS points instead of 483.
+
+The kept port buffers moved the placement (-71.6 ps, against -119.6 ps in 046b), and global route left the depth store's wait gate enable at -17.7 ps. The ECO met it, and its second round buffered the seven delay cells, after which the third read +3.7 ps of setup and +12.0 ps of hold. Sign-off reads +13.3 ps of setup and +8.3 ps of hold, and ``electrical`` passes.

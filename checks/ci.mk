@@ -35,7 +35,7 @@ test:
 test-release: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
 	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check eco-views release-1.2-check
 
-test-grade: grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv
+test-grade: grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv release-1.3-check
 
 function-top:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function

@@ -125,3 +125,13 @@ test-compact: compact-diff compact-unit compact-function compact-layout compact-
 
 compact-unit: compact-source
 	tests/unit/compact/run.sh $(COMPACT_BUILD)/unit
+
+# picture of the derivative's final top
+.PHONY: compact-image
+compact-image: doc/images/rast_top_compact.png
+
+doc/images/rast_top_compact.png: $(COMPACT_TOP)/final/rast_top.def flow/common/save_image.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=700 \
+	LAYOUT_LEF='$(KIT_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/rast_slice.lef' \
+	openroad -no_init -threads 2 -exit flow/common/save_image.tcl > $(COMPACT_TOP)/image_final.log 2>&1 || { tail -20 $(COMPACT_TOP)/image_final.log; exit 1; }

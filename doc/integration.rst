@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. The set is that of release 1.2 (commit 92bd142): release 1.1's top with a metal-only change of its AHB slave. Every figure here comes from run 040, ``make signoff`` in a clean clone of 92bd142 (``runs/040_release.rst``, excerpt ``runs/signoff/release_040.txt``), unless another run is named. Figures that release 1.2 keeps from release 1.1 (the clock tree, the port budgets' means, the drop, the power split) were measured again there on the ECO top and equal those of release 1.1's run 038 where these notes name that run. The sections after the hand-off set say what changed in release 1.2, what the 1.50 GHz grade of release 1.3 adds, and what changed from release 1.0. Every other section describes release 1.2. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
+Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. The set is that of release 1.2 (commit 92bd142): release 1.1's top with a metal-only change of its AHB slave. Every figure here comes from run 040, ``make signoff`` in a clean clone of 92bd142 (``runs/040_release.rst``, excerpt ``runs/signoff/release_040.txt``), unless another run is named. Figures that release 1.2 keeps from release 1.1 (the clock tree, the port budgets' means, the drop, the power split) were measured again there on the ECO top and equal those of release 1.1's run 038 where these notes name that run. The sections after the hand-off set say what changed in release 1.2, what the 1.50 GHz grade of release 1.3 adds, what the compact derivative of release 1.4 is and which views belong to which product, and what changed from release 1.0. Every other section describes release 1.2. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
 
 Hand-off set
 ------------
@@ -78,6 +78,43 @@ Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: th
 * Belonging to the grade alone: every GDS, netlist, SPEF and Liberty model of both levels, the register file port report and the functional SDCs. The grade's Liberty models carry the grade's slices and must not be mixed with release 1.2's. The grade's SPEFs are extracted by OpenROAD, as sign-off extracts, and release 1.2's by the router.
 * Clock arrival of the grade, timed flat (flat timing check): at SS 473.7 ps earliest, 509.3 ps mean and 555.3 ps latest to the 66,318 clock pins, skew 81.6 ps; at TT 366.9, 391.2 and 426.0 ps; at FF 305.3, 326.9 and 355.8 ps. ``hclk`` reaches its 48 flip-flops at 26.8, 76.2 and 90.6 ps at SS.
 * Port budgets are the specification's in ps, counted from the mean clock arrival at the port registers that sign-off measures on the grade's top (see the README's table of the grade for each corner).
+
+The compact derivative (release 1.4)
+------------------------------------
+
+The compact derivative ``rast_top_compact`` is release 1.2's block for a slot of at most 180,000 um^2: the same function (release 1.2's patched RTL with each queue memory on two fakeram_256x64 macros and every memory clock gated), the same clocks, ports, modes and port budgets, release 1.2's slice, and a shorter outline of its own (Barmouth-RAST specification, Compact derivative). It is not a drop-in replacement for release 1.2. ``make compact-handoff`` gathers its top into ``build/handoff_compact/rast_top``, with the file names of release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The slice's files are release 1.2's own (``build/handoff/rast_slice``). The derivative's SDCs are ``constraints/rast_top_compact.func.sdc`` and ``constraints/rast_top_compact.shift.sdc``, release 1.2's with the memory derates on the derivative's macros, and stand in the set as ``rast_top.func.sdc`` and ``rast_top.shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 (1.45 GHz)
+     - 1.50 GHz grade (release 1.3)
+     - Compact derivative (release 1.4)
+   * - ``rast_slice`` GDS, LEF, Liberty, netlist, SPEF, port report
+     - ``build/handoff/rast_slice``
+     - ``build/handoff_1g50/rast_slice``
+     - release 1.2's
+   * - ``rast_top`` GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs, pin summary
+     - ``build/handoff/rast_top``
+     - ``build/handoff_1g50/rast_top``
+     - ``build/handoff_compact/rast_top``
+   * - outline
+     - 573.696 x 358.56 um
+     - release 1.2's
+     - 641.358 x 276.48 um
+   * - SRAM macros inside
+     - 8 fakeram7_256x256, 16 fakeram_256x128
+     - release 1.2's
+     - 8 fakeram7_256x256, 32 fakeram_256x64
+
+A model, LEF or GDS of one product must not be mixed with another's: each top's Liberty models carry its own slice views and its own memories.
+
+* Outline: 641.358 x 276.48 um, 177,323 um^2, 2.32:1 against the block's 1.6:1, which is the one change of intent (at 1.6:1 and 180,000 um^2 the die could be at most 536.7 um wide, less than the slice array and the depth columns need).
+* Pins: the same 1,222 signal pins on the same edges and layers as release 1.2's, placed by the same script from the slice positions, so their coordinates differ (``rast_top.pins.txt`` of the derivative's set). On the west edge, ``clk`` is at y = 138.25 um in the middle of the slice row channel, ``scan_en`` and ``rst_n`` within the channel (133.84 and 142.67 um), the AHB-Lite port and ``hclk`` from 0.78 to 33.42 um, ``depth_*`` from 97.04 to 103.44 um, the west scan ports from 108.30 to 168.21 um and ``prim_*`` from 173.07 to 242.12 um. ``cov0_*`` to ``cov3_*`` leave on the north edge and ``cov4_*`` to ``cov7_*`` on the south edge over their slices, and the scan ports of slices 2, 3, 6 and 7 on the east edge within the slice row channel.
+* Supplies: the M9 straps are the supply pins, as in release 1.2, over the new core (y = 2.16 to 274.32 um). The sign-off drop assumes the same 40 um bump array on both rails from the die's corner, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um with pads of 16 um, and feeds each net at three points on every one of its M9 straps under each pad, only where the strap runs (504 VDD and 460 VSS points, ``signoff/rast_top_compact.sources.toml``). The top row of VSS pads, at y = 270 um, reaches 1.5 um past the die's edge.
+* Clock arrival, timed flat with release 1.2's slice netlist and parasitics (flat timing check, run 046c): at SS 520.6 ps earliest, 539.6 ps mean and 587.0 ps latest to the 66,334 clock pins (14,246 top flip-flops, 52,048 slice flip-flops and 40 SRAMs), skew 66.4 ps; at TT 398.7, 415.5 and 451.8 ps; at FF 330.5, 347.7 and 383.2 ps. ``hclk`` reaches its 48 flip-flops at 27.7, 77.9 and 92.4 ps at SS. The SRAM clock pins sit behind their clock gates and a buffer of the tree.
+* Power and drop at SS on the workload, and the figures that sign-off measured on the derivative, are in the README's table and Barmouth-RAST releases, Release 1.4.
 
 Changes from release 1.0
 ------------------------

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes the compact derivative's design description from release 1.2's patched copy: every path that the
-derivative's copy holds moved under it, the queue macro's model and the macro clock check in the bench, the macro
-list and the derivative's flow settings."""
+derivative's copy holds moved under it, the derivative's memory models in the bench, the macro list and the
+derivative's flow settings."""
 import json
 import os
 import sys
@@ -27,7 +27,13 @@ queue_model = [path for path in bench if path.endswith("tests/models/fakeram_256
 if len(queue_model) != 1:
     sys.exit(f"design_json: {source} names no single fakeram_256x128 model")
 at = bench.index(queue_model[0]) + 1
-bench[at:at] = [moved("tests/models/fakeram_256x64.v"), moved("tests/models/rast_macro_clock_check.sv")]
+bench[at:at] = [moved("tests/models/fakeram_256x64.v")]
+
+# the depth macros' model of the derivative checks the gated clock, as the half-width model does
+depth_model = [i for i, path in enumerate(bench) if path.endswith("tests/models/fakeram7_256x256.v")]
+if len(depth_model) != 1:
+    sys.exit(f"design_json: {source} names no single fakeram7_256x256 model")
+bench[depth_model[0]] = moved("tests/models/fakeram7_256x256_gated.v")
 design["bench"]["files"] = bench
 design["model"] = moved(design["model"])
 

@@ -715,3 +715,382 @@ Release 1.3, the 1.50 GHz grade
 -------------------------------
 
 The grade carries release 1.2's function, so it takes release 1.2's testbench, model and cases unchanged: the top's from the patched copy under ``build/eco/src``, and the slice's, as for every release, through the top's bench at ``dut.u_slice_0``. Its design descriptions (``make grade-designs``, ``build/1g50/designs``) give ``clk`` a period of 0.666667 ns, so every bench run, the gate-level runs on the grade's synthesized and final netlists and the workload run that sign-off's ``power`` check reads all run the core clock at the grade's period. The throughput and queue latency figures are counted in cycles and do not depend on it. No test was added or changed for the grade.
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.4, ``compact/release_1.4.patch`` on release 1.2's patched copy) changes only the two SRAM wrappers and their ``scan_en`` connection. Each queue memory ``rast_sram_256x128`` is built from two ``fakeram_256x64`` macros that share the address, write enable and chip enable, with entry bits 63 to 0 in ``u_macro_low`` and bits 127 to 64 in ``u_macro_high``. Both wrappers clock their macros through ``rast_clock_gate`` (an ICGx1 cell, ``GCLK = CLK & latched(ENA | SE)``) with ``chip_enable`` as ``ENA`` and the wrapper's ``scan_en`` input as ``SE``. A macro therefore sees a clock edge only in a cycle with an access in mode func, and every edge in mode shift.
+
+The testbench is release 1.2's ``rast_tb`` without change. The bench does not reach inside ``dut``, so the derivative's checks live in its two macro models, which read and write package variables only. The models cannot see ``rst_n`` or ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tests/models/fakeram_256x64.v``
+     - Model of the half-width queue macro. It pairs the two halves of each read into one entry of the queue read log, checks every edge at its clock pin and counts its activity.
+   * - ``tests/models/fakeram7_256x256_gated.v``
+     - The derivative's model of module ``fakeram7_256x256``: the behaviour of ``tests/models/fakeram7_256x256.v``, which release 1.2 keeps using, with the same clock check and count
+   * - ``tests/unit/compact/``
+     - Unit test of release 1.2's and the derivative's wrappers side by side (``compact_tb.sv``, ``run.sh``)
+
+The derivative's bench files are, in this order (each under ``build/compact/src/`` in the design description, as ``compact/design_json.py`` moves them):
+
+#. ``tests/models/ICGx1_ASAP7_75t_R.v``
+#. ``tests/models/fakeram7_256x256_gated.v``
+#. ``tests/models/fakeram_256x128.v``
+#. ``tests/models/fakeram_256x64.v``
+#. ``tb/rast_model.sv``
+#. ``tests/cases/rast_edge_cases.sv``
+#. ``tests/cases/rast_ahb_cases.sv``
+#. ``tb/rast_tb.sv``
+
+The half-width model fills ``fakeram_256x128_reads::reads``, which ``tests/models/fakeram_256x128.v`` declares, so that file must come first wherever the half-width model is compiled. The gated depth model needs no other file. In the sign-off configuration the ``[[macro]]`` model of ``fakeram7_256x256`` is ``["tests/models/fakeram7_256x256_gated.v"]``, and that of ``fakeram_256x64`` is ``["tests/models/fakeram_256x128.v", "tests/models/fakeram_256x64.v"]``. The same three files replace ``COMPACT_MODELS`` in ``compact/compact.mk``, which feeds the scan shift and four-state checks.
+
+Queue read log of the half-width macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's queue latency check needs one 128-bit entry per queue read in ``fakeram_256x128_reads::reads``, stamped with the time of a ``clk`` edge among the bench's last 16. Each half hands its read to package ``fakeram_256x64_reads``, and the second half of a pair pushes the entry. Halves belong to one pair when their paths are equal after ``u_macro_low`` or ``u_macro_high`` is cut back to ``u_macro``, which gives the entry the path that the full-width macro had (``rast_tb.dut.u_back.g_queue[3].u_left.u_sram.u_macro``). The RTL hierarchy and the escaped instance names of a flat netlist give the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - ``path``
+     - The pair's path, ending in ``u_macro``
+   * - ``read_time``
+     - The time of the read edge, from ``fakeram_256x128_reads::now()``
+   * - ``address``
+     - ``addr_in`` of the low half at the read edge
+   * - ``data``
+     - The high half's word above the low half's, as each loads it into ``rd_out`` at the read edge
+
+The full-width model pushes its entry at the next edge of its clock. Behind the clock gate that edge only comes with the next access of the queue, which can be later than the tile's coverage and outside the bench's history, so the half-width model makes the entry at the read edge itself. A read at time 0 makes no entry, because the bench's clock has no edge at time 0 on which the entry could be placed (see the gate-level runs below).
+
+A read that cannot be paired is an ``$error`` and is counted in ``fakeram_256x64_reads::faults``. This covers a half whose partner has not read by the next edge of either half or by the end of the run, two halves that read different addresses, two instances that claim the same half, and an instance named neither ``u_macro_low`` nor ``u_macro_high``. Pairing follows ``fakeram_256x128_reads::recording``, as the log does.
+
+Macro clock check
+~~~~~~~~~~~~~~~~~
+
+A rising edge at the ``clk`` pin of a macro without ``ce_in`` at 1 costs clock energy and is a fault of the gate or of its enable. Such an edge can also occur in a correct design in the following cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edge with ``ce_in`` not at 1
+     - Treatment
+   * - Random start of a netlist (two states)
+     - A gated clock net can start at 0 while ``clk`` and the gate's latch start at 1. Verilator then sees the net rise at time 0, in the time step in which the bench first drives its clock low, with whatever ``ce_in`` the random registers give. Seed 3 of the synthesized netlist raises 12 queue macros at time 0, 4 of them with ``ce_in`` at 0.
+     - Edges at time 0 are not judged
+   * - All-ones start of a netlist
+     - Every net starts at 1, so no gated clock rises at time 0
+     - None needed
+   * - The first cycle
+     - Before the first edge, at half a period, the latch is transparent for the whole low phase and takes ``ENA``, so the first edge agrees with ``ce_in``. The only earlier edge is the one at time 0.
+     - As for a random start
+   * - X in the RTL
+     - Until reset clears ``chip_enable``, the latch holds X and the gated clock rises from 0 to X with ``ce_in`` at X
+     - A rise that does not end at 1 is not judged
+   * - Mode shift
+     - ``SE`` opens every gate, so each macro sees every edge with ``ce_in`` as the logic drives it
+     - The run passes ``+macro_clock_off``
+
+Every other rising edge must find ``ce_in`` at 1. That is, an edge is a fault when it comes after time 0, leaves ``clk`` at 1, and ``ce_in`` is 0, X or Z, in a run without ``+macro_clock_off``. Note that X on ``ce_in`` at a judged edge is a fault too. A latch that holds 1 has taken ``ENA`` at 1 in the low phase, and ``ce_in`` is ``ENA`` at the edge.
+
+The model reads ``ce_in`` at its own edge, which is the value the macro acts on. Each instance prints at most 10 ``$error`` lines, and the first instance to end gives the total in a last ``$error``. Verilator stops the run at the first ``$error``.
+
+``+macro_clock_off`` is read by every instance at time 0 and clears ``fakeram_256x64_clock::checking`` and ``fakeram7_256x256_clock::checking``. The locked bench's runs pass only the plusargs of the design description (``+test=``, ``+seed=``), sign-off's ``+period_ns=`` and, on request, ``+macro_activity``, none of which begins with ``macro_clock_off``. The project's scan shift run (``checks/run_scan_shift.sh``) must pass ``+macro_clock_off`` once it simulates these models. A bench of its own, such as the unit test, can instead clear and set the two variables around a stretch of shift.
+
+Activity count
+~~~~~~~~~~~~~~
+
+Each instance counts the judged edges with ``ce_in`` at 1. With ``+macro_activity`` the first instance of each model to end prints one line per macro with that count and its share of the run's cycles, and the mean of its class (32 queue halves, 8 depth macros). The table follows the bench's last line, and sign-off requires that line to be ``BENCH PASS``, so the table is printed on request only.
+
+The models do not see the free clock, so the cycles are counted from ``+period_ns`` (default 0.689655 ns) and the time at the end of the run. The bench toggles its clock every ``period_ns / 2``, which its 1 ps precision rounds to a half period ``h`` (0.345 ns, a period of 0.690 ns, as sign-off's own clock probe reports). The rising edges up to time ``t`` are then ``floor((t / h + 1) / 2)``. For the workload, which ends at 9,189.398 ns in Verilator, this gives 13,318 cycles, the count that the bench itself printed in sign-off's failing seed 3 run of the workload on the final netlist.
+
+Every cycle of the locked bench is in mode func, so the count covers the whole run, reset included. Because the macro's clock only runs with ``ce_in``, a gate that stays closed in an access cycle is not counted. Such a cycle loses the access, and the unit test compares the counts with the accesses it drove. A netlist started from random values can add a few edges before reset, which is why the two views' macros of depth bank 3 differ by one edge on the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload, seed 1
+     - Cycles
+     - Queue halves, mean
+     - Depth macros, mean
+   * - RTL, simulator
+     - 13,387
+     - 11.33%
+     - 22.89%
+   * - Final netlist, simulator from X
+     - 13,387
+     - 11.33%
+     - 22.89%
+   * - RTL, Verilator from zeros
+     - 13,318
+     - 11.34%
+     - 22.92%
+   * - Synthesized netlist, Verilator from random values
+     - 13,318
+     - 11.35%
+     - 22.92%
+   * - Final netlist, Verilator from random values
+     - 13,318
+     - 11.34%
+     - 22.92%
+
+Verilator reseeds ``$urandom`` differently, so its workload differs from the simulator's. The simulator's RTL run gives these counts per macro, both halves of every queue alike and the two views' macros of one depth bank alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Left, both halves
+     - Right, both halves
+   * - ``g_queue[0]``
+     - 1,546 (11.55%)
+     - 1,522 (11.37%)
+   * - ``g_queue[1]``
+     - 1,514 (11.31%)
+     - 1,494 (11.16%)
+   * - ``g_queue[2]``
+     - 1,488 (11.12%)
+     - 1,524 (11.38%)
+   * - ``g_queue[3]``
+     - 1,492 (11.15%)
+     - 1,520 (11.35%)
+   * - ``g_queue[4]``
+     - 1,512 (11.29%)
+     - 1,506 (11.25%)
+   * - ``g_queue[5]``
+     - 1,558 (11.64%)
+     - 1,526 (11.40%)
+   * - ``g_queue[6]``
+     - 1,500 (11.20%)
+     - 1,538 (11.49%)
+   * - ``g_queue[7]``
+     - 1,498 (11.19%)
+     - 1,524 (11.38%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth macro
+     - ``g_bank[0]``
+     - ``g_bank[1]``
+     - ``g_bank[2]``
+     - ``g_bank[3]``
+   * - ``g_view[0]`` and ``g_view[1]``
+     - 3,028 (22.62%)
+     - 3,130 (23.38%)
+     - 3,078 (22.99%)
+     - 3,022 (22.57%)
+
+Unit test
+~~~~~~~~~
+
+``tests/unit/compact/run.sh OUT`` drives release 1.2's wrappers and the derivative's wrappers with the same pins every cycle, both ``rast_sram_256x128`` and both ``rast_sram_256x256``. Release 1.2's wrappers come from ``build/eco/src/rtl`` and the derivative's from ``build/compact/src/rtl``, so ``make compact-source`` must run first. The two versions share module names, so the script copies release 1.2's wrappers into ``OUT/release`` with ``_release`` added to the module names, and its depth macro becomes ``fakeram7_256x256_release`` from the shared model. The derivative's macros use the two models above, and the script passes ``+period_ns=1.0`` for the test's 1 ns clock.
+
+Every address of both pairs is written first. Then each pair gets 120,000 cycles of random reads and writes, with about a third of the cycles idle and random write enable, address and data on the pins while ``chip_enable`` is low, and bursts of 2 to 12 back-to-back accesses. Half of the addresses come from a set of eight, so that reads meet recent writes. For 2,000 cycles halfway through, ``scan_en`` is 1 and the test clears both models' ``checking`` variables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Read data
+     - In the cycle after a read, the derivative's word differs from release 1.2's or from the last word written to the address
+   * - Read log
+     - A queue read gives no entry or more than one, or the entry's path, time, address or data differ from the read
+   * - Pairing
+     - ``fakeram_256x64_reads::faults`` is not 0
+   * - Clock
+     - A model counted a fault, or a macro's count of edges with ``ce_in`` differs from the accesses driven outside shift
+   * - Shift
+     - A macro misses an edge while ``scan_en`` is 1
+
+The run ends with ``COMPACT UNIT PASS`` or ``COMPACT UNIT FAIL`` and the first miss, and the script prints ``pass compact unit`` or ``FAIL compact unit`` and exits with 0 or 1. It runs in the simulator through ``tools/simulate.sh`` unless ``tool=verilator`` is given, which builds it as sign-off builds benches and runs from a random two-state start. ``CYCLES`` and ``SEED`` change the length and the seed. ``fault=NAME`` edits the copy of the derivative's wrappers in ``OUT/compact`` and writes the edit to ``OUT/fault.diff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Edit
+   * - ``address``
+     - ``addr_in`` of ``u_macro_high`` is ``address ^ 8'h01``
+   * - ``partner``
+     - ``ce_in`` of ``u_macro_high`` is ``chip_enable && write_enable``
+   * - ``gate``
+     - The queue wrapper's gate enable is ``1'b1``
+   * - ``depth_gate``
+     - The depth wrapper's gate enable is ``1'b1``
+
+Note that the address fault changes no read data, because the high half writes and reads the same inverted address. Only the pairing check finds it, and sign-off's mutant analysis sets such a mutant aside as unobservable. The gate faults change no read data either, and only the clock check finds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulator
+     - Verilator
+   * - good
+     - pass, 44,888 queue reads and 44,743 depth reads
+     - pass, 45,097 queue reads and 44,677 depth reads (seeds 2 to 4 pass too)
+   * - ``fault=address``
+     - FAIL, first ``u_macro_low read address 163 and ... u_macro_high address 162 at 257500``, 44,888 unpaired reads
+     - FAIL, stopped at the first pairing ``$error`` (addresses 111 and 110)
+   * - ``fault=partner``
+     - FAIL, ``u_macro_high clocked at 257.500 ns with ce_in 0``, then 89,780 misses
+     - FAIL, stopped at the same clock ``$error``
+   * - ``fault=gate``
+     - FAIL, ``u_macro_low clocked at 0.500 ns with ce_in 0``, 61,254 edges
+     - FAIL, stopped at the same clock ``$error``
+   * - ``fault=depth_gate``
+     - FAIL, ``u_depth.u_macro clocked at 0.500 ns with ce_in 0``, 30,460 edges
+     - FAIL, stopped at the same clock ``$error``
+
+Each run takes under a second in the simulator and about 5 s with Verilator, most of it the build.
+
+Runs of the derivative's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench ran on the derivative's RTL (the files of ``build/compact/src/rast_top.json``, then the bench files above, top ``rast_tb``, ``+period_ns=0.689655`` last) once for every plusargs entry. It ran in the simulator through ``tools/simulate.sh``, and in a Verilator build made with sign-off's own bench command (``build/signoff/c_full_a/bench/build.log.cmd``, ``--timing --x-initial unique --x-assign unique``, 4 build jobs, 534 s) with the model files exchanged. Every run ended with ``BENCH PASS`` and no ``$error``. Apart from the simulator's header and warnings, each simulator log equals release 1.2's run of the same plusargs line, read counts and latencies included. Each Verilator log equals sign-off's bench run with the earlier models line for line. Every read reached the first group in 6 cycles (limit 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Queue reads, simulator
+     - Simulator
+     - Queue reads, Verilator
+     - Verilator
+   * - ``+test=workload``
+     - 12,131
+     - 1.4 s
+     - 12,077
+     - 0.48 s
+   * - ``+test=disparity``
+     - 18,509
+     - 1.4 s
+     - 18,378
+     - 0.69 s
+   * - ``+test=bar``
+     - 26,002
+     - 1.4 s
+     - 26,002
+     - 0.85 s
+   * - ``+test=tiles``
+     - 7,120
+     - 1.3 s
+     - 7,118
+     - 1.00 s
+   * - ``+test=depth``
+     - 3,428
+     - 0.9 s
+     - 3,428
+     - 0.19 s
+   * - ``+test=clear``
+     - 1,430
+     - 1.1 s
+     - 1,430
+     - 0.24 s
+   * - ``+test=core_reset``
+     - 1,084
+     - 0.9 s
+     - 1,138
+     - 0.20 s
+   * - ``+test=fabric_reset``
+     - 1,402
+     - 0.9 s
+     - 1,153
+     - 0.08 s
+   * - ``+test=both_reset``
+     - 1,443
+     - 0.8 s
+     - 1,901
+     - 0.16 s
+   * - ``+test=ahb``
+     - 58
+     - 0.7 s
+     - 58
+     - 0.13 s
+   * - ``+test=edges``
+     - 2,412
+     - 1.5 s
+     - 2,412
+     - 1.62 s
+   * - ``+test=random +seed=1``
+     - 11,885
+     - 1.4 s
+     - 10,176
+     - 0.52 s
+
+With the depth wrapper's gate enable tied to ``1'b1`` in a copy of the RTL, the workload fails in both tools. The simulator reports ``g_view[0].g_bank[0].u_sram.u_macro clocked at 0.345 ns with ce_in x`` at the first edge, since the tied gate passes the edge while ``chip_enable`` is still unknown, and 82,580 such edges in all. It exits with 1 although the bench prints ``BENCH PASS``. Verilator, started from zeros as sign-off runs the bench, stops at the same edge with ``ce_in 0``. The same copy passes in both tools with ``+macro_clock_off``, which shows that the switch takes the check out.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+Sign-off's gate simulation (``build/signoff/c_full_a/gatesim``) failed every seed 3 run on both netlists, and passed every other run.
+
+.. code-block:: text
+
+   MISS t=3822.224 ns cycle 5539: check depth.queue_latency failed: 0 late, 0 groups without a read,
+   2 reads not placed, ... first read of rast_tb.dut.u_u_back.g_queue[4].u_left.u_sram.u_macro on none of
+   the last 16 clk edges
+
+The bench stamps each ``clk`` edge in a 16-entry history and places a queue entry on the edge whose stamp equals its ``read_time``, searching only the edges it has seen. A copy of the half-width model that printed every edge showed the cause on the synthesized netlist with seed 3. The bench's clock and the gates' latches start at 1 and some gated clock nets at 0, so at time 0, in the step in which the bench first drives its clock low, Verilator raises the clock of 12 queue macros. The halves of ``g_queue[4].u_left`` and ``g_queue[5].u_left`` read at that edge, and the earlier model made two entries stamped 0. The bench popped them at its first edge (0.345 ns), when its history held only that edge, so neither could be placed. On the final netlist the start state differs and ``g_queue[0]`` is among the three unplaced reads.
+
+Pushing the entry at the macro's next edge, as release 1.2's model does, would not have helped, because the entry still carries the stamp 0. The model now makes no entry for a read at time 0, and the clock check does not judge an edge there. Such a read comes from the start state alone, and the bench would drop it anyway because it falls in reset.
+
+Both netlists were rebuilt in Verilator as sign-off builds them. Sign-off's flattened netlists (``flat.sv``) and build command were copied, and only the model files were exchanged. Each build took about 10 minutes with 4 jobs. The runs repeat sign-off's commands (``+verilator+rand+reset+2 +verilator+seed+N`` or ``+verilator+rand+reset+1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Runs
+     - Before (sign-off's models)
+     - After
+   * - Synthesized, ``build/compact/top/synth/rast_top.v``
+     - 12 entries from seeds 1, 2 and 3 and all ones
+     - 36 pass, 12 fail (seed 3)
+     - 48 pass, 0.2 s to 4 s each
+   * - Final, ``build/compact/top/final/rast_top.v`` as sign-off re-exports it
+     - 12 entries from seeds 1, 2 and 3 and all ones
+     - 36 pass, 12 fail (seed 3)
+     - 48 pass, 2 s to 65 s each
+
+The random values were the same as in sign-off's runs. Each seed 3 log differs from sign-off's only in the latency line and the verdict, and the other 36 logs of each netlist equal sign-off's line for line. Every edge after time 0 was judged in these runs, at every start, and none was a fault. The workload on each netlist with ``+macro_activity`` gives its row of the activity table.
+
+Other checks with these models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own scripts were run by hand with the new models, with their results in a work folder outside the build tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - Four-state check
+     - ``XSTATE_DESIGN=build/compact/src/rast_top.json XSTATE_MODELS='tests/models/ICGx1_ASAP7_75t_R.v tests/models/fakeram7_256x256_gated.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v' checks/run_xstate.sh OUT``
+     - ``XSTATE PASS``, no clock fault
+   * - Scan shift, final netlist
+     - ``SCAN_MODELS='tests/models/fakeram7_256x256_gated.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v' checks/run_scan_shift.sh rast_top OUT build/compact/top/final/rast_top.v build/slice/final/rast_slice.v``
+     - ``SCAN SHIFT PASS: 45 chains``, then the check fails with the simulator's exit 1, first ``g_queue[0].u_left.u_sram.u_macro_low clocked at 2.500 ns with ce_in x``, 49,372 queue and 19,764 depth macro edges
+   * - Scan shift, final netlist, with ``+macro_clock_off``
+     - The script's simulator command, repeated by hand with ``+macro_clock_off`` added
+     - ``SCAN SHIFT PASS: 45 chains``, exit 0
+   * - Workload on the final netlist in four states from X, with the slice netlist and the kit's cell models
+     - ``SIM_GATES=1 tools/simulate.sh``, with the scan shift check's cell wrappers
+     - ``BENCH PASS`` in 47 s, every bench line and the activity table equal to the RTL run
+
+The scan shift result shows that ``checks/run_scan_shift.sh`` must pass ``+macro_clock_off`` before the derivative's check can use these models.
+
+Not run
+~~~~~~~
+
+The netlist runs above were made from sign-off's copies of the flattened netlists, not flattened again, and the gate-level runs of sign-off itself are recorded with the derivative's sign-off (Barmouth-RAST releases, Release 1.4). The synthesized netlist was not run in four states, since it uses cells (``DFFHQNx1_ASAP7_75t_L``) that the cell wrappers made for the final netlist lack. Random two-state starts in the four-state simulator were not repeated with these models.

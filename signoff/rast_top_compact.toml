@@ -37,11 +37,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.275]
 output_ns = [0.0, 0.275]
 
+# the derivative's depth macro model also checks that no clock edge reaches the macro without its chip enable
 [[macro]]
 name = "fakeram7_256x256"
-model = ["tests/models/fakeram7_256x256.v"]
+model = ["tests/models/fakeram7_256x256_gated.v"]
 
-# the half-width macro's model fills the bench's queue read log, which release 1.2's model file declares
+# the half-width macro's model fills the bench's queue read log, which release 1.2's model file declares, and checks
+# its gated clock
 [[macro]]
 name = "fakeram_256x64"
 model = ["tests/models/fakeram_256x128.v", "tests/models/fakeram_256x64.v"]

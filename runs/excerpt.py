@@ -3,11 +3,11 @@
 usage: python3 runs/excerpt.py LOG CLONE HEADER > runs/signoff/release_COMMIT.txt
 
 LOG is the run's whole output, ending in a line 'EXIT <status>'; CLONE is the clone's root, whose build/ the run filled.
-The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the five sign-off runs (release
-1.2's slice, release 1.1's top and release 1.2's ECO top, and the 1.50 GHz grade's slice and top: checks, notes, figures,
-verdict), the drop of each net from their sign-off reports, the clock arrival items of the three tops' sign-off reports (the
-reference of every port budget, at each corner), the own checks' result lines, the grade's correlation tables, the hand-off
-manifests' headers and top lines and the pin summary of each level. The clone's paths are written as build/. Anything
+The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the six sign-off runs (release
+1.2's slice, release 1.1's top and release 1.2's ECO top, the 1.50 GHz grade's slice and top, and the compact derivative's
+top: checks, notes, figures, verdict), the drop of each net from their sign-off reports, the clock arrival items of the four
+tops' sign-off reports (the reference of every port budget, at each corner), the own checks' result lines, the grade's and
+the derivative's correlation tables, the hand-off manifests' headers and top lines and the pin summary of each level. The clone's paths are written as build/. Anything
 that cannot be found stops the script, so an excerpt is never partial.
 """
 import json
@@ -33,7 +33,7 @@ if not lines or not re.fullmatch(r"EXIT \d+", lines[-1]):
 out = [f"# {header}", "# written by runs/excerpt.py from the run's log, both levels' sign-off reports and its hand-off set", ""]
 
 # the flow's own timing of each final layout, as the build printed it
-for level in ("slice", "top", "1g50/slice", "1g50/top"):
+for level in ("slice", "top", "1g50/slice", "1g50/top", "compact/top"):
     marker = next((i for i, line in enumerate(lines) if line.startswith("grep -E") and f"build/{level}/timing_final.log" in line),
                   None)
     if marker is None or len(lines) < marker + 4 or not lines[marker + 3].startswith("cells "):
@@ -42,9 +42,10 @@ for level in ("slice", "top", "1g50/slice", "1g50/top"):
     out += lines[marker + 1:marker + 4] + [""]
 
 # every sign-off run, whole
-starts = [i for i, line in enumerate(lines) if re.match(r"signoff \S+: rast_(slice|top|top_eco|slice_1g50|top_1g50) ", line)]
-if len(starts) != 5:
-    fail(f"{len(starts)} sign-off runs in the log, 5 expected")
+starts = [i for i, line in enumerate(lines)
+          if re.match(r"signoff \S+: rast_(slice|top|top_eco|slice_1g50|top_1g50|top_compact) ", line)]
+if len(starts) != 6:
+    fail(f"{len(starts)} sign-off runs in the log, 6 expected")
 for start in starts:
     end = next((i for i in range(start, len(lines)) if re.match(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)", lines[i])), None)
     if end is None:
@@ -60,10 +61,10 @@ def items(level, check, pattern, count):
     return [f"{item['status']:5} {item['name']}: {item['text']}" for item in found]
 
 
-for level in ("rast_slice", "rast_top", "rast_top_eco", "rast_slice_1g50", "rast_top_1g50"):
+for level in ("rast_slice", "rast_top", "rast_top_eco", "rast_slice_1g50", "rast_top_1g50", "rast_top_compact"):
     out.append(f"# the {level} sign-off report, check ir: the static drop of each net")
     out += items(level, "ir", r"drop/(VDD|VSS)", 2) + [""]
-for level in ("rast_top", "rast_top_eco", "rast_top_1g50"):
+for level in ("rast_top", "rast_top_eco", "rast_top_1g50", "rast_top_compact"):
     out.append(f"# the {level} sign-off report, check clocks: port registers against the mean clock arrival, mode func")
     out += items(level, "clocks", r"port_skew/func/(SS|TT|FF)/(clk|hclk)", 6) + [""]
 
@@ -88,24 +89,25 @@ out.append(f"# own checks, their result lines; left out: {skipped} lines that pl
            " of the scan shift, one a chain, that its SCAN SHIFT line sums")
 out += own + [""]
 
-# the grade's correlation (make grade-correlation): each level's header and reference pins, and the tables of the session
-# that reads the parasitics before the constraints, as the grade's flow does
-for level in ("slice", "top"):
+# the grade's correlation (make grade-correlation) and then the derivative's (make compact-correlation): each level's
+# header and reference pins, and the tables of the session that reads the parasitics before the constraints, as their
+# flows do
+for product, level, which, count in (("grade", "slice", 0, 1), ("grade", "top", 0, 2), ("derivative", "top", 1, 2)):
     heads = [i for i, line in enumerate(lines) if line.startswith(f"correlation of {level}:")]
-    if len(heads) != 1:
-        fail(f"{len(heads)} correlation tables of the {level} in the log, 1 expected")
-    head = heads[0]
+    if len(heads) != count:
+        fail(f"{len(heads)} correlation tables of the {level} in the log, {count} expected")
+    head = heads[which]
     order = next((i for i in range(head, len(lines)) if lines[i] == "== order"), None)
     end = None if order is None else next((i for i in range(order, len(lines))
                                             if lines[i].startswith("endpoints whose worst path here")), None)
     flow = next((i for i in range(head, len(lines)) if lines[i] == "== flow"), None)
     if order is None or end is None or flow is None or not flow < order:
         fail(f"no table of the session 'order' after the {level}'s correlation header")
-    out.append(f"# the grade's correlation of the {level}, session 'order': the flow's slack less sign-off's (ps)")
+    out.append(f"# the {product}'s correlation of the {level}, session 'order': the flow's slack less sign-off's (ps)")
     out += [clean(line) for line in lines[head:flow] if line] + [clean(line) for line in lines[order:end + 1]] + [""]
 
 # hand-off sets
-for folder in ("handoff", "handoff_1g50"):
+for folder in ("handoff", "handoff_1g50", "handoff_compact"):
     manifest = os.path.join(build, folder, "MANIFEST.txt")
     out.append(f"# build/{folder}/MANIFEST.txt, its header and the top's files")
     manifest_lines = open(manifest).read().splitlines()

@@ -105,8 +105,9 @@ floorplan-check-slice: slice-final
 	status=$$?; grep -E '^(pass|FAIL|note|floorplan check)' $(BUILD)/slice/floorplan_check.log; \
 	python3 checks/pending_filter.py floorplan_check_slice $$status $(BUILD)/slice/floorplan_check.log
 
+TOP_SLICE_CHECK_LOG ?= $(SLICE)/floorplan_check.log
 floorplan-check-top: top-final
-	LEVEL=rast_top CONFIG=flow/rast_top/config.mk SLICE_CHECK_LOG=$(SLICE)/floorplan_check.log $(if $(FLOORPLAN_PLAN),FLOORPLAN_PLAN=$(FLOORPLAN_PLAN)) DEF=$(BUILD)/top/final/rast_top.def LEFS='$(TOP_CHECK_LEFS)' \
+	LEVEL=rast_top CONFIG=flow/rast_top/config.mk SLICE_CHECK_LOG=$(TOP_SLICE_CHECK_LOG) $(if $(FLOORPLAN_PLAN),FLOORPLAN_PLAN=$(FLOORPLAN_PLAN)) DEF=$(BUILD)/top/final/rast_top.def LEFS='$(TOP_CHECK_LEFS)' \
 	openroad -exit -no_splash -threads 4 checks/floorplan_check.tcl > $(BUILD)/top/floorplan_check.log 2>&1; \
 	status=$$?; grep -E '^(pass|FAIL|note|floorplan check)' $(BUILD)/top/floorplan_check.log; \
 	python3 checks/pending_filter.py floorplan_check_top $$status $(BUILD)/top/floorplan_check.log

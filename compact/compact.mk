@@ -58,9 +58,14 @@ COMPACT_CHECK_MAKE = $(COMPACT_MAKE) TOP_SCAN_MODELS='$(COMPACT_MODELS)'
 # own checks of the derivative, as release 1.2's top has them
 .PHONY: compact-floorplan-check compact-route-drc compact-equiv compact-scan-shift compact-xstate compact-flat-timing \
 	compact-sources compact-checks
-compact-floorplan-check: compact-source
+# The top's check holds its chains to the slice's longest, from the slice's own check, which runs here into a log of the
+# derivative's, since CI's release chain may write release 1.2's at the same time.
+COMPACT_SLICE_CHECK_LOG = $(COMPACT_BUILD)/slice_floorplan_check.log
+compact-floorplan-check: compact-source slice-final
+	LEVEL=rast_slice CONFIG=flow/rast_slice/config.mk DEF=$(SLICE)/final/rast_slice.def LEFS='$(CHECK_LEFS)' \
+	openroad -exit -no_splash -threads 4 checks/floorplan_check.tcl > $(COMPACT_SLICE_CHECK_LOG) 2>&1 || true
 	status=0; \
-	$(COMPACT_CHECK_MAKE) floorplan-check-top || status=1; \
+	$(COMPACT_CHECK_MAKE) TOP_SLICE_CHECK_LOG=$(COMPACT_SLICE_CHECK_LOG) floorplan-check-top || status=1; \
 	$(COMPACT_CHECK_MAKE) sources-check-top || status=1; \
 	exit $$status
 

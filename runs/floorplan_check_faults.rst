@@ -22,3 +22,23 @@ The floorplan check (``checks/floorplan_check.tcl``) was run once on each bad in
 The first top run of the ``spares`` input read its limit of distance from the measured length of each group, which the moved cell stretched to 441.8 um, so the spread item passed. The limit now comes from the cells that ``SPARE_GROUP`` names, and the same input fails it.
 
 Each run exited with 1 and ended with ``floorplan check of rast_slice: 1 failed``, ``5 failed`` and ``floorplan check of rast_top: 6 failed``. The keep-out item cannot fail on the slice, which has no macro and no corridor.
+
+The compact derivative's items
+------------------------------
+
+With ``FLOORPLAN_PLAN=compact`` the check counts 40 macros, holds the outline to 180,000 um^2 and the plan's 2.32:1, and puts each depth and queue macro where the plan does, within one M4 pitch (0.048 um). The first run on the derivative's routed top (046b) failed every mirrored south queue macro at y = 2.184 um against the plan's 2.160 um. Release 1.2's mirrored macros stand at 2.184 um too: the macro placer moves a macro by up to one pitch to put its pins on the tracks, so the tolerance is that pitch. Two bad inputs were then given to the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Change
+     - Items that failed
+   * - release 1.2's final ECO top (run 045's build), ``FLOORPLAN_PLAN=compact``
+     - the block's outline and macros
+     - ``FAIL 24 SRAM macros (40)``, ``FAIL outline 573.696 x 358.560 um, 205704 um2, 1.600:1 (at most 180000 um2, planned 2.32:1)``, ``FAIL 8 macros where the derivative's plan puts them`` (the 256x128 macros have no place in the plan), and the spares that release 1.2's change uses
+   * - the derivative's final DEF of run 046c
+     - ``u_back.g_queue[3].u_right.u_sram.u_macro_high`` moved 4 um east
+     - ``FAIL 40 macros where the derivative's plan puts them, not: {u_back.g_queue[3].u_right.u_sram.u_macro_high at 612.688 232.320 R0, planned 608.688 232.320 R0}``, and a spare group now inside its halo
+
+Both runs exited with 1.

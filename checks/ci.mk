@@ -11,23 +11,28 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: test signoff function-slice function-top function-eco layout-slice layout-top layout-eco route-drc-eco route-drc-slice route-drc-top equiv-check-top early-slice early-top floorplan-check-slice floorplan-check-top flat-timing
 
-# Two chains run side by side, each a serial make with the flow's pinned thread counts: release 1.1 and 1.2 in the
-# foreground, and in the background the 1.50 GHz grade under its own build folder and then the compact derivative,
-# whose top stands on release 1.2's slice, their output printed when they end. They share the patched sources and
-# release 1.2's slice views, made first. Each chain stops at its own first failure and not at the other's; the
-# drop-in comparison reads both grades' views and runs after them in any case, and the target fails if anything did.
+# Three chains run side by side, each a serial make with the flow's pinned thread counts: release 1.1 and 1.2 in the
+# foreground; in the background the 1.50 GHz grade under its own build folder and then the compact derivative's layout,
+# whose top stands on release 1.2's slice; and beside them the derivative's source diff, unit test and bench. Their
+# output is printed when they end. They share the patched sources and release 1.2's slice views, made first. Each chain
+# stops at its own first failure and not at another's; the drop-in comparison reads both grades' views and runs after
+# them in any case, and the target fails if anything did.
 CI_GRADE_LOG = $(BUILD)/ci_grade.log
 CI_COMPACT_LOG = $(BUILD)/ci_compact.log
+CI_COMPACT_FUNCTION_LOG = $(BUILD)/ci_compact_function.log
 test:
-	$(MAKE) --no-print-directory eco-source slice-views
+	$(MAKE) --no-print-directory eco-source slice-views compact-source
 	status=0; \
 	{ $(MAKE) --no-print-directory test-grade > $(CI_GRADE_LOG) 2>&1; grade=$$?; \
 	  $(MAKE) --no-print-directory test-compact > $(CI_COMPACT_LOG) 2>&1; compact=$$?; \
 	  [ $$grade -eq 0 ] && [ $$compact -eq 0 ]; } & side=$$!; \
+	$(MAKE) --no-print-directory test-compact-function > $(CI_COMPACT_FUNCTION_LOG) 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory test-release || status=1; \
-	wait $$side || { status=1; echo "CI: the grade's or the derivative's chain failed"; }; \
+	wait $$side || { status=1; echo "CI: the grade's or the derivative's layout chain failed"; }; \
+	wait $$function || { status=1; echo "CI: the derivative's function chain failed"; }; \
 	echo "CI: output of the grade's chain ($(CI_GRADE_LOG))"; cat $(CI_GRADE_LOG); \
-	echo "CI: output of the derivative's chain ($(CI_COMPACT_LOG))"; cat $(CI_COMPACT_LOG); \
+	echo "CI: output of the derivative's layout chain ($(CI_COMPACT_LOG))"; cat $(CI_COMPACT_LOG); \
+	echo "CI: output of the derivative's function chain ($(CI_COMPACT_FUNCTION_LOG))"; cat $(CI_COMPACT_FUNCTION_LOG); \
 	$(MAKE) --no-print-directory dropin-check || status=1; \
 	exit $$status
 

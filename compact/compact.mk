@@ -118,7 +118,7 @@ compact-handoff: handoff
 	grep -E ' (same|changed|new) +rast_' $(COMPACT_HANDOFF)/MANIFEST.txt
 
 # the derivative's layout in CI, judged as the grade's top is, and its function on the derivative's sources
-.PHONY: compact-layout compact-function compact-unit test-compact
+.PHONY: compact-layout compact-function compact-unit test-compact test-compact-function
 compact-layout: compact-top
 	signoff run signoff/$(COMPACT_LEVEL).toml --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_layout
 
@@ -126,7 +126,8 @@ compact-function: compact-source
 	signoff run signoff/$(COMPACT_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_function
 
 COMPACT_LEVEL = rast_top_compact
-test-compact: compact-diff compact-unit compact-function compact-layout compact-route-drc compact-floorplan-check compact-equiv
+test-compact: compact-layout compact-route-drc compact-floorplan-check compact-equiv
+test-compact-function: compact-diff compact-unit compact-function
 
 compact-unit: compact-source
 	tests/unit/compact/run.sh $(COMPACT_BUILD)/unit

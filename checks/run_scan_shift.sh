@@ -41,9 +41,9 @@ chains=$(wc -l < "$out/chains.txt")
 } > "$out/files.f"
 
 # the simulator, on the netlist from X with the kit's cell models
-SIM_LIBRARIES="$(echo "$kit"/asap7sc7p5t_*.v "$kit"/empty.v)" SIM_INCLUDE="$out" SIM_PARAMS="CHAINS=$chains" SIM_GATES=1 \
 # SCAN_PLUSARGS: more plusargs for the models, such as +macro_clock_off for the derivative's gated macros, whose gates
 # are open in shift by design
+SIM_LIBRARIES="$(echo "$kit"/asap7sc7p5t_*.v "$kit"/empty.v)" SIM_INCLUDE="$out" SIM_PARAMS="CHAINS=$chains" SIM_GATES=1 \
 SIM_SEED="${SCAN_SHIFT_SEED:-1}" tools/simulate.sh "$out/sim.log" "$limit" scan_shift_tb "$out/files.f" +chains="$out/chains.txt" ${SCAN_PLUSARGS:-}
 sim=$?
 grep -E "^(pass|FAIL|SCAN SHIFT|scan shift)" "$out/sim.log"

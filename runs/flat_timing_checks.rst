@@ -202,3 +202,12 @@ The shift hold misses came from the reference register that the SDC picked while
     pass SLVT share of the top: 19.9% (17371 of 87207 standard cells, at most 28%)
     pass SLVT share of the slice: 12.7% (29272 of 230952 standard cells, at most 28%)
     flat timing: all passed (627 s)
+
+The compact derivative
+----------------------
+
+The derivative's flat timing reads the half-width queue macro's Liberty (``FLAT_TIMING_QUEUE_MACRO=fakeram_256x64``) and requires the number of SRAM clock pins that its plan has (``FLAT_TIMING_SRAMS=40``), since the gated macros reach the clock only through their gates. On run 046c's final top (``make compact-flat-timing``) every check passes, with 40 SRAM clock pins among 66,334. Given 24 as the planned number on the same layout, the insertion and skew items fail and the run exits with 1 (1,244 s)::
+
+    FAIL clock insertion delay at SS: 40 SRAM clock pins found, 24 planned
+    FAIL clock skew at SS: 40 SRAM clock pins found, 24 planned
+    flat timing: 2 failed (1244 s)

@@ -77,6 +77,26 @@ rast_top_1g50,setup_slack_ns,0.009416
 rast_top_1g50,synth_cells,54376
 rast_top_1g50,timed_endpoints,74752
 rast_top_1g50,wire_length_um,1.63487e+06
+rast_top_compact,bench_pixel_tests_per_cycle,255.8
+rast_top_compact,bench_pixel_tests_per_cycle_disparity_0,256
+rast_top_compact,bench_pixel_tests_per_cycle_disparity_110,160.5
+rast_top_compact,bench_pixel_tests_per_cycle_disparity_27,239.2
+rast_top_compact,bench_pixel_tests_per_cycle_disparity_55,205
+rast_top_compact,bench_pixel_tests_per_cycle_one_tile,255.7
+rast_top_compact,bench_pixel_tests_per_cycle_vertical_bar,256.1
+rast_top_compact,cell_area_um2,11611.8
+rast_top_compact,core_area_um2,173376
+rast_top_compact,die_area_um2,177323
+rast_top_compact,excepted_endpoints,292
+rast_top_compact,exceptions,14
+rast_top_compact,hold_slack_ns,0.008288
+rast_top_compact,max_delays_ns,5.68966
+rast_top_compact,period_ns,0.689655
+rast_top_compact,power_mw,248.219
+rast_top_compact,setup_slack_ns,0.013332
+rast_top_compact,synth_cells,54230
+rast_top_compact,timed_endpoints,75172
+rast_top_compact,wire_length_um,1.57064e+06
 rast_top_eco,bench_pixel_tests_per_cycle,255.8
 rast_top_eco,bench_pixel_tests_per_cycle_disparity_0,256
 rast_top_eco,bench_pixel_tests_per_cycle_disparity_110,160.5

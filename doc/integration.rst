@@ -114,6 +114,7 @@ A model, LEF or GDS of one product must not be mixed with another's: each top's 
 * Pins: the same 1,222 signal pins on the same edges and layers as release 1.2's, placed by the same script from the slice positions, so their coordinates differ (``rast_top.pins.txt`` of the derivative's set). On the west edge, ``clk`` is at y = 138.25 um in the middle of the slice row channel, ``scan_en`` and ``rst_n`` within the channel (133.84 and 142.67 um), the AHB-Lite port and ``hclk`` from 0.78 to 33.42 um, ``depth_*`` from 97.04 to 103.44 um, the west scan ports from 108.30 to 168.21 um and ``prim_*`` from 173.07 to 242.12 um. ``cov0_*`` to ``cov3_*`` leave on the north edge and ``cov4_*`` to ``cov7_*`` on the south edge over their slices, and the scan ports of slices 2, 3, 6 and 7 on the east edge within the slice row channel.
 * Supplies: the M9 straps are the supply pins, as in release 1.2, over the new core (y = 2.16 to 274.32 um). The sign-off drop assumes the same 40 um bump array on both rails from the die's corner, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um with pads of 16 um, and feeds each net at three points on every one of its M9 straps under each pad, only where the strap runs (504 VDD and 460 VSS points, ``signoff/rast_top_compact.sources.toml``). The top row of VSS pads, at y = 270 um, reaches 1.5 um past the die's edge.
 * Clock arrival, timed flat with release 1.2's slice netlist and parasitics (flat timing check, run 046c): at SS 520.6 ps earliest, 539.6 ps mean and 587.0 ps latest to the 66,334 clock pins (14,246 top flip-flops, 52,048 slice flip-flops and 40 SRAMs), skew 66.4 ps; at TT 398.7, 415.5 and 451.8 ps; at FF 330.5, 347.7 and 383.2 ps. ``hclk`` reaches its 48 flip-flops at 27.7, 77.9 and 92.4 ps at SS. The SRAM clock pins sit behind their clock gates and a buffer of the tree.
+* Port budgets are the specification's in ps, counted from the mean clock arrival at the port registers that sign-off measures on the derivative's top (check ``clocks``, run 046c's sign-off): ``clk`` 512.2 ps at SS, 394.4 ps at TT and 328.9 ps at FF, ``hclk`` 70.3, 50.7 and 40.5 ps. The port registers lie within 26.4 ps (``clk``) and 45.3 ps (``hclk``) of these means at SS.
 * Power and drop at SS on the workload, and the figures that sign-off measured on the derivative, are in the README's table and Barmouth-RAST releases, Release 1.4.
 
 Changes from release 1.0

@@ -1,12 +1,132 @@
 Barmouth-RAST releases
 ======================
 
-A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.2 stays the product at 1.45 GHz, and release 1.3 adds the 1.50 GHz grade of both levels beside it (Barmouth-RAST specification, Speed grades).
+A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.2 stays the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels beside it (Barmouth-RAST specification, Speed grades), and release 1.4 is to add the compact derivative's top (Barmouth-RAST specification, Compact derivative).
 
 Release 1.4: the compact derivative
 -----------------------------------
 
-This section is written with the derivative's release.
+Release 1.4 adds the compact derivative ``rast_top_compact`` for a slot of at most 180,000 um^2 (Barmouth-RAST specification, Compact derivative): release 1.2's function at 1.45 GHz with each queue memory on two fakeram_256x64 macros and every memory clock gated, on release 1.2's slice, in a die of 641.358 x 276.48 um (177,323 um^2, 2.32:1). Release 1.2 and the grade stay as they are. Release 1.4 is not declared yet: no ``make signoff`` of a clean clone has run with the derivative. The derivative's figures below come from run 046c, the third layout of its plan (``runs/046_compact_layouts.rst``), and from the whole sign-off of that layout on a build of commit 5b1b867 with release 1.2's slice signed off in the same build, which gave **SIGNOFF PASS** (28 checks passed) without ``--release``, outside the clean clone, where the lock cannot be read. Release 1.2's figures come from run 040.
+
+The derivative against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (92bd142, run 040)
+     - Derivative (run 046c)
+     - Target
+   * - Die, area and ratio
+     - 573.696 x 358.56 um, 205,704 um^2, 1.60:1
+     - 641.358 x 276.48 um, 177,323 um^2, 2.32:1
+     - at most 180,000 um^2, **met**; the ratio is the one change of intent
+   * - Macros
+     - 8 fakeram7_256x256, 16 fakeram_256x128, 8 slices
+     - 8 fakeram7_256x256, 32 fakeram_256x64, 8 slices, each memory behind its clock gate
+     - as planned (floorplan check)
+   * - Cells, top (synthesized / final, flow count) and cell area
+     - 54,216 / 75,238, 11,677.9 um^2
+     - 54,230 / 74,779, 11,611.8 um^2
+     -
+   * - Top setup at SS / hold at FF, sign-off
+     - +4.1 / +4.0 ps
+     - +13.3 / +8.3 ps
+     - above 0, **met**
+   * - Flat timing, setup at SS / hold at FF
+     - +8.5 / +7.3 ps
+     - +10.2 / +4.1 ps
+     - above 0, **met**
+   * - Top power at SS, workload
+     - 286.66 mW
+     - 248.22 mW (plan 249.8 mW gated, 384.7 mW ungated)
+     - at most 287.45 mW, **met**
+   * - Power split, the top's own instances by Liberty: SRAMs, clock network, flip-flops, other logic
+     - 123.24 mW: 97.08, 12.21, 9.59, 4.35 (release 1.1's split)
+     - 52.37 mW: 26.92, 11.52, 9.47, 4.46 (plan 26.9, 13.0, 9.6, 4.4)
+     -
+   * - Power split, slices at their own run's figure, the specification's SRAM figures
+     - 51.85 mW, 112 mW
+     - 51.85 mW, 144 mW (8 x 6 + 32 x 3)
+     -
+   * - SRAM activity on the workload, share of cycles with chip enable high
+     - every macro clocked in every cycle
+     - queue halves 11.33% (11.12 to 11.64%), depth macros 22.89% (22.57 to 23.38%), counted by the derivative's models in the simulator
+     - about 1/8 and 1/4, as planned
+   * - SLVT share, top / slice
+     - 16.0% / 12.2%
+     - 18.4% / 12.2%
+     - at most 28%, **met**
+   * - Insertion delay, latest at SS (flat)
+     - 567.1 ps
+     - 587.0 ps (mean 539.6, 40 SRAM pins behind their gates)
+     - at most 650 ps, **met**
+   * - Skew at SS (flat)
+     - 102.6 ps
+     - 66.4 ps
+     - at most 120 ps, **met**
+   * - Static IR drop at SS, top
+     - 1.67% VDD, 1.41% VSS
+     - 1.36% VDD, 1.48% VSS, both worst at a queue macro (plan 1.7 to 2.0%)
+     - 2.25%, **met**
+   * - Signal wire length, top
+     - 1.6385e6 um
+     - 1.5706e6 um
+     -
+   * - Port budget reference, mean clock arrival at the port registers, ``clk`` SS / TT / FF
+     - 490.4 / 377.9 / 315.9 ps
+     - 512.2 / 394.4 / 328.9 ps
+     -
+   * - Pixel tests per cycle, workload
+     - 255.8
+     - 255.8
+     - at least 230, **met**
+   * - Queue read to coverage
+     - 6 cycles
+     - 6 cycles in every bench run
+     - at most 8 cycles, **met**
+
+The SRAMs' Liberty power falls from 97.08 mW to 26.92 mW, because a gated macro draws its clock energy only in the cycles of an access. The sixteen more macros add 32 mW of the specification's SRAM figures, and the block ends 38.4 mW under release 1.2. The measured split follows the plan's estimate within 1.5 mW in every part; the clock network reads 11.5 mW against the 13.0 mW estimated.
+
+Correlation of the flow with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-correlation`` times the derivative's final layout endpoint by endpoint against sign-off's ``slack`` check, with release 1.3's method and target (Correlation of the flow with sign-off, below): the flow's session that reads the parasitics before the constraints (``order``), by class, the flow's slack less sign-off's, 3 ps at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at SS, worst (mean) ps
+     - Hold at FF, worst (mean) ps
+     - Target 3 ps
+   * - strip
+     - no end among the worst
+     - -0.0 (0.0)
+     - met
+   * - SRAM
+     - +0.7 (+0.2)
+     - +0.7 (+0.2)
+     - met
+   * - slice pins
+     - -0.4 (-0.2)
+     - -31.3 (-25.0)
+     - **missed** in hold, the flow pessimistic
+   * - ports
+     - +1.9 (+1.9)
+     - -0.1 (-0.0)
+     - met
+   * - scan
+     - +2.1 (+2.0)
+     - -0.0 (-0.0)
+     - met
+   * - other
+     - -5.7 (-0.8)
+     - 0.0 (0.0)
+     - **missed** in setup at 5 ends, the flow pessimistic
+
+The two missed classes are those of the grade, and on the same side: the flow reads worse than sign-off. The slice pins' hold is the router's timer on output delays with a reference pin, as in release 1.3.
 
 Release 1.3
 -----------

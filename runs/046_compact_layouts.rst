@@ -104,3 +104,49 @@ The slice pins arrive 33 ps later than in release 1.2, one more trunk stage over
 Sign-off's ``electrical`` check refused 046b on three counts. Seven HB1xp67 delay cells that hold repair put on the queues' shared address and write enable nets, each of which drives two macros, had output slews of 320.9 to 362.9 ps against the kit's 320 ps. The flow's own extraction read them alike (320.4 to 366.6 ps), so the fault was the repair's, on global routes, and not the extraction's. The kit's larger delay cells have the same output stage (HB2xp67 to HB4xp67 read 367 to 371 ps on the same net, BUFx4f 68 ps), so the ECO now puts a BUFx2 behind such a cell, which only adds delay, in a further round that runs while any slew limit is broken (``ECO_DELAY_CELL_SLEW``, ``ECO_SLEW_BUFFER``). The timing-driven placement had also taken out the port buffer of ``scan_in[44]``, which then drove its chain head directly; the top's own chain inputs now get a kept port buffer once stitched (``KEEP_SCAN_PORT_BUFFERS``). Sign-off's ``ir`` check refused a VSS feed point at y = 275.333 um, since the top row of VSS pads, at y = 270 um, reaches past the straps' end at the core's 274.32 um; the hook now writes only points that lie on the strap under a pad, 460 VSS points instead of 483.
 
 The kept port buffers moved the placement (-71.6 ps, against -119.6 ps in 046b), and global route left the depth store's wait gate enable at -17.7 ps. The ECO met it, and its second round buffered the seven delay cells, after which the third read +3.7 ps of setup and +12.0 ps of hold. Sign-off reads +13.3 ps of setup and +8.3 ps of hold, and ``electrical`` passes.
+
+Sign-off of 046c
+----------------
+
+Run 046c's layout was signed off whole (``signoff run signoff/rast_top_compact.toml --record``, 5 jobs, 59 minutes) in a build of its own, where release 1.2's slice was built and signed off first (SIGNOFF PASS, 27 checks), so that the ``levels`` check finds the slice's own run on the same GDS. The clone stood outside the project's folder, so ``lock`` had nothing to compare and reads N/A, and the run was not made with ``--release``. The excerpt is ``runs/signoff/compact_046c.txt``, and the run wrote the derivative's rows of ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS rast_top_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    figures: power_mw=248.22 setup_slack_ns=0.013332 hold_slack_ns=0.008288 die_area_um2=177323 cell_area_um2=11611.8
+             wire_length_um=1.57064e+06 synth_cells=54230 ir_drop_pct=1.4837
+
+The first whole sign-off, on 046b with the first memory models (59 minutes), had failed ``design``, ``gatesim``, ``electrical``, ``ir``, ``levels`` and ``record``. ``electrical`` and ``ir`` led to 046c (above). ``design`` refused the clock check, which a checker bound into ``rast_top`` and the macros had made (``bench/inside``), so the check moved into the derivative's two memory models. ``gatesim`` failed every run from its third random start on both netlists: two queue reads logged at time 0, where a random start gives some gated clock nets a rising edge, stood on no edge of the bench's history; the half-width model now makes no entry for a read at time 0 (Barmouth-RAST testbench, Compact derivative). ``levels`` and ``record`` failed for want of the slice's own run in that build and of the derivative's rows in ``runs/signoff.csv``. Without the slices' own figures, which ``levels`` refused, that run's power read 195.83 mW.
+
+Own checks of 046c
+------------------
+
+``make compact-checks compact-unit`` on the same build passed every check: the source diff (4 files), the floorplan check with the 40 macros where the plan puts them and the outline of 641.358 x 276.480 um, 177,323 um^2 and 2.320:1, the feed points (504 VDD, 460 VSS), the router's DRC count (none), the equivalence tool's proof of the final netlist against the derivative's RTL through the synthesized netlist, the scan shift through 45 chains with ``+macro_clock_off``, the four-state check, the flat timing (below) and the wrapper unit test (120,000 cycles). The derivative's floorplan check first failed its chain item on the new build, because the slice's own check log it reads did not exist there yet; the derivative's check now runs the slice's check into a log of its own. The scan shift first failed on a comment that cut its script's line continuation, which also lost release 1.2's include folder; the comment now stands above the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (``make compact-flat-timing``)
+     - 046c
+   * - setup at SS, func / shift
+     - +10.2 / +3,404.5 ps
+   * - hold at FF, func / shift
+     - +4.1 / +4.1 ps
+   * - clock insertion at SS, latest / mean / earliest
+     - 587.0 / 539.6 / 520.6 ps over 66,334 pins (40 SRAMs)
+   * - skew at SS
+     - 66.4 ps
+   * - SLVT, top / slice
+     - 18.4% / 12.2%
+
+Correlation of 046c
+-------------------
+
+``make compact-correlation`` against the sign-off's ``slack`` of 046c (the run of the ``electrical`` fix, on the same layout), with the session that reads the parasitics before the constraints, as release 1.3's target is judged. Two classes miss 3 ps, both with the flow pessimistic: slice pins in hold at FF by 31.3 ps (8 ends) and the other class in setup at SS by 5.7 ps (5 ends). Every other class is within 2.1 ps. The pattern is release 1.3's.
+
+Release 1.2 and the grade beside the derivative
+-----------------------------------------------
+
+A clean clone of 9ec1637, after the shared scripts' changes of the derivative's first layouts (the clock hooks, the grid's SRAM straps, the release stage's site grid, the derivative's make variables), rebuilt release 1.1's top, the ECO top and the grade of both levels from an empty build (``make eco-layout grade-top``). ``make release-1.2-check`` found all 12 of release 1.2's files equal to run 040's digests and ``make release-1.3-check`` all 8 of the grade's equal to run 045's. The later shared changes (the scan input buffers, the ECO's delay cell buffers and its slew round, the feed points on their straps and the scan shift's plusargs) act only where a derivative's setting asks or a point lies off its strap, and no rebuild after them has compared the digests yet.
+
+The digest script was seen to fail on bad inputs with its new ``--levels``: the grade's list checked without them fails all 20 of its entries and expected files (``0 of 12 files equal, 20 failed``), and the grade's build with one line added to the top's netlist fails that file alone (``7 of 8 files equal, 1 failed``).

@@ -325,6 +325,15 @@ A metal-only change connects a spare's inputs to the logic in place of the tie n
 
 The floorplan check reads each level's final layout and requires complete groups, fixed cells, every spare input on its own group's tie cell and every output open, no spare cell within a macro's halo or the corridor, spare cells of 0.8 to 1.5% of the other standard cells, and every standard cell outside the corridor within ``SPARE_DISTANCE`` and a group's length (5.5 um) of a group's centre. The corridor's own cells, the trunk and the drivers of the slices' inner pins, cannot have a group beside them, and the check reports their farthest distance apart.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative's floorplan is derived and planned in the specification (Barmouth-RAST specification, Compact derivative), with its outline, regions, queue macro rule, clock tree and grid. ``flow/rast_top_compact/floorplan.tcl`` places it, and the other scripts of this section serve it unchanged, with the settings of Barmouth-RAST flow, The compact derivative. Run 046c's layout follows the plan to within the macro placer's snap of one M4 pitch (floorplan check). Its strips hold 7,380 um^2 of rows each, so the strips' density cap at global placement is 50%, not 25%.
+
+.. figure:: images/rast_top_compact.png
+
+   The routed top of the compact derivative, run 046c, 641.358 x 276.48 um: three depth columns at the west edge, the front end column, and the two slice rows with four half-width queue macros over or under each slice.
+
 Placement
 ~~~~~~~~~
 

@@ -108,7 +108,7 @@ The kept port buffers moved the placement (-71.6 ps, against -119.6 ps in 046b),
 Sign-off of 046c
 ----------------
 
-Run 046c's layout was signed off whole (``signoff run signoff/rast_top_compact.toml --record``, 5 jobs, 59 minutes) in a build of its own, where release 1.2's slice was built and signed off first (SIGNOFF PASS, 27 checks), so that the ``levels`` check finds the slice's own run on the same GDS. The clone stood outside the project's folder, so ``lock`` had nothing to compare and reads N/A, and the run was not made with ``--release``. The excerpt is ``runs/signoff/compact_046c.txt``, and the run wrote the derivative's rows of ``runs/signoff.csv``.
+Run 046c's layout was signed off whole (``signoff run signoff/rast_top_compact.toml --record``, 5 jobs, 55 minutes) in a build of its own, where release 1.2's slice was built and signed off first (SIGNOFF PASS, 27 checks), so that the ``levels`` check finds the slice's own run on the same GDS. The clone stood outside the project's folder, so ``lock`` had nothing to compare and reads N/A, and the run was not made with ``--release``. The excerpt is ``runs/signoff/compact_046c.txt``, and the run wrote the derivative's rows of ``runs/signoff.csv``.
 
 ::
 
@@ -116,7 +116,7 @@ Run 046c's layout was signed off whole (``signoff run signoff/rast_top_compact.t
     figures: power_mw=248.22 setup_slack_ns=0.013332 hold_slack_ns=0.008288 die_area_um2=177323 cell_area_um2=11611.8
              wire_length_um=1.57064e+06 synth_cells=54230 ir_drop_pct=1.4837
 
-The first whole sign-off, on 046b with the first memory models (59 minutes), had failed ``design``, ``gatesim``, ``electrical``, ``ir``, ``levels`` and ``record``. ``electrical`` and ``ir`` led to 046c (above). ``design`` refused the clock check, which a checker bound into ``rast_top`` and the macros had made (``bench/inside``), so the check moved into the derivative's two memory models. ``gatesim`` failed every run from its third random start on both netlists: two queue reads logged at time 0, where a random start gives some gated clock nets a rising edge, stood on no edge of the bench's history; the half-width model now makes no entry for a read at time 0 (Barmouth-RAST testbench, Compact derivative). ``levels`` and ``record`` failed for want of the slice's own run in that build and of the derivative's rows in ``runs/signoff.csv``. Without the slices' own figures, which ``levels`` refused, that run's power read 195.83 mW.
+The first whole sign-off, on 046b with the first memory models (61 minutes), had failed ``design``, ``gatesim``, ``electrical``, ``ir``, ``levels`` and ``record``. ``electrical`` and ``ir`` led to 046c (above). ``design`` refused the clock check, which a checker bound into ``rast_top`` and the macros had made (``bench/inside``), so the check moved into the derivative's two memory models. ``gatesim`` failed every run from its third random start on both netlists: two queue reads logged at time 0, where a random start gives some gated clock nets a rising edge, stood on no edge of the bench's history; the half-width model now makes no entry for a read at time 0 (Barmouth-RAST testbench, Compact derivative). ``levels`` and ``record`` failed for want of the slice's own run in that build and of the derivative's rows in ``runs/signoff.csv``. Without the slices' own figures, which ``levels`` refused, that run's power read 195.83 mW.
 
 Own checks of 046c
 ------------------

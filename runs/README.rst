@@ -402,3 +402,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - grade: 29,492 and 76,217
      - grade: slice 7,246.8 die, 4,761.5 cells; top 205,704 die, 11,666 cells
      - ``045_release.rst``
+   * - 046
+     - derivative's top
+     - 9ec1637 (046b), 468de30 (046c); sign-off inputs of 5b1b867
+     - 046a placement; 046b and 046c final, whole sign-off of each
+     - 046b: +23.9 (sign-off), 046c: +13.3 (sign-off), +10.2 flat
+     - 0
+     - 046b: +7.0, 046c: +8.3 (sign-off), +4.1 flat
+     - 331 gcell edges over the adjusted capacity, all with free tracks (046b)
+     - 0
+     - 046c: 54,230 synthesized, 74,779 final
+     - die 177,323; cells 11,611.8
+     - ``046_compact_layouts.rst``

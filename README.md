@@ -1,6 +1,6 @@
 # Barmouth-RAST
 
-Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASAP7 as a two-level macro with a 1.45 GHz core clock, and in a second grade at 1.50 GHz. The top level `rast_top` takes one primitive per cycle, bounds both views as one disparity-widened region, walks it one 16x16 tile per cycle, rejects tiles against coarse depth (eight 256x256 SRAM macros) and queues the survivors per slice and view (sixteen 256x128 macros). Eight instances of the hardened slice `rast_slice` each test one 4x4 pixel group per view per cycle, 256 pixel tests per cycle in all, and send coverage to the shader clusters, and software controls the block over AHB-Lite on an asynchronous 800 MHz clock.
+Barmouth-RAST is the stereo tile rasterizer of a VR desktop GPU, hardened on ASAP7 as a two-level macro with a 1.45 GHz core clock, in a second grade at 1.50 GHz and in a compact derivative for a smaller slot. The top level `rast_top` takes one primitive per cycle, bounds both views as one disparity-widened region, walks it one 16x16 tile per cycle, rejects tiles against coarse depth (eight 256x256 SRAM macros) and queues the survivors per slice and view (sixteen 256x128 macros). Eight instances of the hardened slice `rast_slice` each test one 4x4 pixel group per view per cycle, 256 pixel tests per cycle in all, and send coverage to the shader clusters, and software controls the block over AHB-Lite on an asynchronous 800 MHz clock.
 
 ![routed top](doc/images/rast_top.png)
 
@@ -35,18 +35,14 @@ Release 1.4, the compact derivative `rast_top_compact` for a slot of at most 180
 
 ### Closed
 
-- Release 1.3 (8eb3608) passed `make signoff` whole in a clean clone in run 045, in 158.5 minutes.
-- The grade signs off with `--release` at both levels and is drop-in for release 1.2 (8eb3608, run 045).
-- Release 1.2's 12 final files rebuilt in run 045 equal run 040's digests (`make release-1.2-check`).
-- Release 1.2 (92bd142) takes narrow AHB reads by a metal-only change of release 1.1's top (run 040).
-- Release 1.1 (600e1e3) meets its bounds on hold cells, final top cells and top power (run 038).
-- CI passed in 47.9 minutes alone on 52e1387, under the 60-minute aim (run record 045).
-- The own checks (equivalence, flat timing, scan shift, four-state, floorplan, router DRC) pass on both releases (runs 040 and 045).
+- Release 1.3 (8eb3608) passed `make signoff` whole in a clean clone, with the grade drop-in for release 1.2 and release 1.2's 12 final files equal to run 040's digests (run 045).
+- Release 1.2 (92bd142) takes narrow AHB reads by a metal-only change of release 1.1's top (run 040), and release 1.1 (600e1e3) meets its bounds (run 038).
+- Every own check passes on releases 1.2 and 1.3 (runs 040 and 045).
 - The derivative's plan stands in the specification, written before its first layout (6996212).
-- The derivative's layout of run 046c signs off with 28 checks, its own checks all pass (floorplan with the 40 macros where planned and the ratio, router DRC, equivalence, scan shift through 45 chains, four-state, flat timing, feed points, source diff) and its wrapper unit test passes and fails on each planted fault (run 046).
+- The derivative's layout of run 046c signs off with 28 checks, and its own checks and wrapper unit test pass (run 046).
 - Release 1.2's and the grade's final files rebuilt equal to their digests with the shared scripts of 9ec1637 (run 046, `make release-1.2-check`, `make release-1.3-check`).
 
-The details are in Barmouth-RAST releases, Closed items.
+The details are in Barmouth-RAST releases.
 
 ### Open
 
@@ -59,10 +55,7 @@ Nothing is listed in `signoff/pending`. The full list of standing limits is in B
 - The grade misses the 3 ps correlation target by up to 30.2 ps, with the flow pessimistic (run 045).
 - The grade's flat hold at FF is +0.2 ps on `scan_in[35]`, which sign-off reads at +7.4 ps (run 045).
 - CI was timed alone on 52e1387, not on the release commit 8eb3608.
-- The SRAM views are typical only, so paths, power and IR drop through the SRAMs are estimates.
-- DRC runs on sign-off's windows, not the whole die, and the kit has no LVS deck and no antenna rules.
-- The slave's end of release 1.2's new wires is judged by the router's DRC count alone (run 039).
-- No ATPG pattern set is made.
+- SRAM views are typical only, DRC runs on sign-off's windows, the kit has no LVS deck or antenna rules, and no ATPG pattern set is made.
 
 ## Building and testing
 

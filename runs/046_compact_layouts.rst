@@ -147,6 +147,29 @@ Correlation of 046c
 Release 1.2 and the grade beside the derivative
 -----------------------------------------------
 
-A clean clone of 9ec1637, after the shared scripts' changes of the derivative's first layouts (the clock hooks, the grid's SRAM straps, the release stage's site grid, the derivative's make variables), rebuilt release 1.1's top, the ECO top and the grade of both levels from an empty build (``make eco-layout grade-top``). ``make release-1.2-check`` found all 12 of release 1.2's files equal to run 040's digests and ``make release-1.3-check`` all 8 of the grade's equal to run 045's. The later shared changes (the scan input buffers, the ECO's delay cell buffers and its slew round, the feed points on their straps and the scan shift's plusargs) act only where a derivative's setting asks or a point lies off its strap, and no rebuild after them has compared the digests yet.
+A clean clone of 9ec1637, after the shared scripts' changes of the derivative's first layouts (the clock hooks, the grid's SRAM straps, the release stage's site grid, the derivative's make variables), rebuilt release 1.1's top, the ECO top and the grade of both levels from an empty build (``make eco-layout grade-top``). ``make release-1.2-check`` found all 12 of release 1.2's files equal to run 040's digests and ``make release-1.3-check`` all 8 of the grade's equal to run 045's. The later shared changes (the scan input buffers, the ECO's delay cell buffers and its slew round, the feed points on their straps and the scan shift's plusargs) act only where a derivative's setting asks or a point lies off its strap, and CI's clean build of d5d5542, which holds all of them, again found release 1.2's 12 and the grade's 8 final files equal to their digests (below).
 
 The digest script was seen to fail on bad inputs with its new ``--levels``: the grade's list checked without them fails all 20 of its entries and expected files (``0 of 12 files equal, 20 failed``), and the grade's build with one line added to the top's netlist fails that file alone (``7 of 8 files equal, 1 failed``).
+
+CI
+--
+
+``.ci/run`` ran alone on the machine, with an empty HOME, in a clean clone of d5d5542 and an empty build folder, and passed in 2,850 s (47.5 minutes), under the 60-minute aim. After the patched sources, release 1.2's slice views and the derivative's sources, three chains ran side by side: release 1.1 and 1.2 (the longest), the grade and then the derivative's layout (the grade's part ended after about 19 minutes and the derivative's about 11 minutes later), and the derivative's source diff, unit test and bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Result
+   * - release 1.1 and 1.2
+     - every target passed, ``make release-1.2-check`` 12 of 12 files equal
+   * - grade
+     - layout checks, router DRC, floorplan checks, equivalence, ``make release-1.3-check`` 8 of 8 files equal
+   * - derivative's layout
+     - sign-off ``placement``, ``macros``, ``grid`` and ``slack`` (+13.3 / +8.3 ps, as in run 046c), router DRC, floorplan check with the 40 macros where planned, feed points, equivalence
+   * - derivative's function
+     - source diff, unit test, sign-off ``lock``, ``design`` and ``bench`` (16 of 16)
+   * - after them
+     - ``make dropin-check``: 0 of 8 items failed at either level
+
+The derivative's layout in CI gave the same sign-off slack and floorplan figures as run 046c, built at the same thread counts.

@@ -40,7 +40,7 @@ Release 1.4, the compact derivative `rast_top_compact` for a slot of at most 180
 - Every own check passes on releases 1.2 and 1.3 (runs 040 and 045).
 - The derivative's plan stands in the specification, written before its first layout (6996212).
 - The derivative's layout of run 046c signs off with 28 checks, and its own checks and wrapper unit test pass (run 046).
-- Release 1.2's and the grade's final files rebuilt equal to their digests with the shared scripts of 9ec1637 (run 046, `make release-1.2-check`, `make release-1.3-check`).
+- CI with the derivative's chains passed in 2,850 s (47.5 minutes) alone in a clean clone of d5d5542, and rebuilt release 1.2's 12 and the grade's 8 final files equal to their digests there (run record 046).
 
 The details are in Barmouth-RAST releases.
 
@@ -49,12 +49,10 @@ The details are in Barmouth-RAST releases.
 Nothing is listed in `signoff/pending`. The full list of standing limits is in Barmouth-RAST releases, Standing limits (`doc/releases.rst`), and the main ones follow.
 
 - Release 1.4 is not declared: no clean clone's `make signoff` has run with the derivative, and its sign-off has not read the lock or run with `--release`.
-- The shared scripts changed after 9ec1637 for the derivative (scan input buffers, the ECO's delay cell buffers, the feed points on their straps, the scan shift plusargs) act only where the derivative's settings ask, but no rebuild has yet shown release 1.2 and the grade unchanged by them.
 - The derivative misses the 3 ps correlation target in two classes, slice pins in hold by 31.3 ps and other in setup by 5.7 ps, with the flow pessimistic (run 046c).
 - The derivative's clock check judges no edge at time 0 and none in a run with `+macro_clock_off`, which the scan shift passes (Barmouth-RAST testbench, Compact derivative).
 - The grade misses the 3 ps correlation target by up to 30.2 ps, with the flow pessimistic (run 045).
 - The grade's flat hold at FF is +0.2 ps on `scan_in[35]`, which sign-off reads at +7.4 ps (run 045).
-- CI was timed alone on 52e1387, not on the release commit 8eb3608.
 - SRAM views are typical only, DRC runs on sign-off's windows, the kit has no LVS deck or antenna rules, and no ATPG pattern set is made.
 
 ## Building and testing

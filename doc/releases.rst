@@ -662,7 +662,7 @@ Nothing is listed in ``signoff/pending``. These limits stand and are written dow
 The compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 1.4 is not declared. The derivative's sign-off ran outside a clean clone, where ``lock`` reads N/A, and without ``--release``. Its hand-off set (``make compact-handoff``) was not built, since the build of run 046c held no release 1.2 set to compare it with.
+- Release 1.4 is not declared. The derivative's sign-off ran outside a clean clone, where ``lock`` reads N/A, and without ``--release``. Its hand-off set was gathered once, by ``make compact-handoff`` in CI's clean clone of d5d5542 after CI, and its manifest marks all ten of the top's files as changed from release 1.2's (GDS, LEF, the three Liberty models, netlist, SPEF, both SDCs and the pin summary).
 - The derivative misses the correlation target of 3 ps in two classes, both with the flow pessimistic: slice pins in hold by 31.3 ps and the other class in setup by 5.7 ps (Release 1.4, Correlation of the flow with sign-off).
 - The derivative's clock check judges no rising edge at time 0, where a random start of a netlist gives some gated clocks an edge, no rise to X, and nothing in a run with ``+macro_clock_off``, which the scan shift passes because the gates are open in shift by design. Its activity count assumes a fixed period and the bench's 1 ps precision, and includes about 15 reset cycles. The check's code stands in both of the derivative's memory models.
 - Inverting one address bit on one queue half or tying a gate's enable high changes no read data; only the pairing check and the clock check see them, and sign-off's mutant analysis sets such a mutant aside.

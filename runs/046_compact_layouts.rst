@@ -170,6 +170,6 @@ CI
    * - derivative's function
      - source diff, unit test, sign-off ``lock``, ``design`` and ``bench`` (16 of 16)
    * - after them
-     - ``make dropin-check``: 0 of 8 items failed at either level
+     - ``make dropin-check``: 0 of 4 items failed at the slice and 0 of 8 at the top
 
 The derivative's layout in CI gave the same sign-off slack and floorplan figures as run 046c, built at the same thread counts.

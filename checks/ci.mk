@@ -37,10 +37,39 @@ test:
 	exit $$status
 
 .PHONY: test-release test-grade
-test-release: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
-	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check eco-views release-1.2-check
+test-release: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views ci-prune-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
+	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check eco-views ci-prune-eco ci-prune-slice release-1.2-check
 
-test-grade: grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv release-1.3-check
+test-grade: grade-layout-slice grade-layout-top grade-ci-prune grade-route-drc grade-floorplan-check grade-equiv release-1.3-check
+
+# CI's disk. CI of 4fbd742 stopped on a full disk in the ECO top's final stage: with the derivative's chain, a whole CI
+# build had grown to 31 GB. Once a level's final files, timing reports and views are made and the checks that read its
+# stages have run, CI removes what only the next stage of the same run reads: the flow's stage databases and working
+# copies beside its final files (every file of the flow's results folder but 6_final.*), the database saved after
+# each stage and the stage timing parasitics. The stage DEFs and netlists, the final files, views, reports and logs
+# stay, so every later target of the run finds what it reads and no stage is redone. Only CI's targets remove
+# anything; make signoff and the layout targets keep every file.
+define ci_prune
+	@test -d $(2) || { echo "FAIL CI: $(2) is missing, nothing to remove"; exit 1; }
+	@before=$$(du -sk $(1) | cut -f1); \
+	find $(2) -maxdepth 1 -type f ! -name '6_final.*' -delete; \
+	rm -f $(foreach stage,floorplan place cts grt route eco,$(1)/$(3).$(stage).odb) $(1)/timing_*.spef; \
+	after=$$(du -sk $(1) | cut -f1); \
+	echo "CI: removed $$(( (before - after) / 1024 )) MB of stage databases from $(1), $$(( after / 1024 )) MB left"
+endef
+.PHONY: ci-prune-slice ci-prune-top ci-prune-eco grade-ci-prune
+ci-prune-slice:
+	$(call ci_prune,$(SLICE),$(SLICE_RESULTS),rast_slice)
+
+ci-prune-top:
+	$(call ci_prune,$(TOP),$(TOP_RESULTS),rast_top)
+
+ci-prune-eco:
+	$(call ci_prune,$(ECO),$(ECO_RESULTS),rast_top)
+
+# the grade's two levels, once both are judged and its top's views are made
+grade-ci-prune:
+	$(GRADE_MAKE) ci-prune-slice ci-prune-top
 
 function-top:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function

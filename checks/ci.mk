@@ -21,7 +21,7 @@ CI_GRADE_LOG = $(BUILD)/ci_grade.log
 CI_COMPACT_LOG = $(BUILD)/ci_compact.log
 CI_COMPACT_FUNCTION_LOG = $(BUILD)/ci_compact_function.log
 test:
-	$(MAKE) --no-print-directory eco-source slice-views compact-source
+	$(MAKE) --no-print-directory eco-source slice-views compact-source ci-prune-slice
 	status=0; \
 	{ $(MAKE) --no-print-directory test-grade > $(CI_GRADE_LOG) 2>&1; grade=$$?; \
 	  $(MAKE) --no-print-directory test-compact > $(CI_COMPACT_LOG) 2>&1; compact=$$?; \
@@ -37,14 +37,14 @@ test:
 	exit $$status
 
 .PHONY: test-release test-grade
-test-release: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top floorplan-check-top layout-top route-drc-top sources-check-top top-views ci-prune-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
-	function-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check eco-views ci-prune-eco ci-prune-slice release-1.2-check
+test-release: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top top-final top-views ci-prune-top floorplan-check-top layout-top route-drc-top sources-check-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
+	function-eco eco-layout eco-views ci-prune-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check release-1.2-check
 
-test-grade: grade-layout-slice grade-layout-top grade-ci-prune grade-route-drc grade-floorplan-check grade-equiv release-1.3-check
+test-grade: grade-slice grade-top grade-ci-prune grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv release-1.3-check
 
 # CI's disk. CI of 4fbd742 stopped on a full disk in the ECO top's final stage: with the derivative's chain, a whole CI
-# build had grown to 31 GB. Once a level's final files, timing reports and views are made and the checks that read its
-# stages have run, CI removes what only the next stage of the same run reads: the flow's stage databases and working
+# build had grown to 31 GB. Once a level's final files, timing reports and views are made, and before sign-off judges
+# them, CI removes what only the next stage of the same run reads: the flow's stage databases and working
 # copies beside its final files (every file of the flow's results folder but 6_final.*), the database saved after
 # each stage and the stage timing parasitics. The stage DEFs and netlists, the final files, views, reports and logs
 # stay, so every later target of the run finds what it reads and no stage is redone. Only CI's targets remove
@@ -67,7 +67,7 @@ ci-prune-top:
 ci-prune-eco:
 	$(call ci_prune,$(ECO),$(ECO_RESULTS),rast_top)
 
-# the grade's two levels, once both are judged and its top's views are made
+# the grade's two levels, once both have their final files and views
 grade-ci-prune:
 	$(GRADE_MAKE) ci-prune-slice ci-prune-top
 

@@ -126,7 +126,7 @@ compact-function: compact-source
 	signoff run signoff/$(COMPACT_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_function
 
 COMPACT_LEVEL = rast_top_compact
-test-compact: compact-layout compact-ci-prune compact-route-drc compact-floorplan-check compact-equiv
+test-compact: compact-top compact-ci-prune compact-layout compact-route-drc compact-floorplan-check compact-equiv
 
 # CI's disk, as for release 1.2's levels (checks/ci.mk): the derivative's top only, since its slice is release 1.2's
 .PHONY: compact-ci-prune

@@ -703,11 +703,12 @@ Release contents and rebuild
 A release is its commit, and nothing built is committed. It is rebuilt in a clean clone with::
 
    make signoff     # both levels from the RTL to GDS, release 1.2's metal-only change of the top, the 1.50 GHz grade
-                    # of both levels, their views, the register file reports, both hand-off sets, the sign-off command
-                    # with --release on release 1.2's three levels and the grade's two, then the own checks of both
+                    # of both levels, the compact derivative's top, their views, the register file reports, the
+                    # hand-off sets, the sign-off command with --release on release 1.2's three levels, the grade's
+                    # two and the derivative's top, then the own checks of all three and both digest lists
    make handoff     # only the hand-off set, from what the build holds (building what is missing)
 
-``make handoff`` writes the following for each level into ``build/handoff/rast_top`` (release 1.2's ECO top) and ``build/handoff/rast_slice``: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift``, a pin summary, and for the slice the register file port report at SS and FF. ``build/handoff/MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into ``build/handoff_release_1.1``, and the manifest marks each file of release 1.2 as the same as there or changed. ``make grade-handoff`` gathers the grade's set in the same form into ``build/handoff_1g50``, with a manifest that marks each file as the same as release 1.2's or changed.
+``make handoff`` writes the following for each level into ``build/handoff/rast_top`` (release 1.2's ECO top) and ``build/handoff/rast_slice``: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift``, a pin summary, and for the slice the register file port report at SS and FF. ``build/handoff/MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into ``build/handoff_release_1.1``, and the manifest marks each file of release 1.2 as the same as there or changed. ``make grade-handoff`` gathers the grade's set in the same form into ``build/handoff_1g50``, and ``make compact-handoff`` the derivative's top into ``build/handoff_compact``, each with a manifest that marks each file as the same as release 1.2's or changed.
 
 Run 045 took 158.5 minutes on this machine's 15 cores, with an empty ``build/`` and layouts at 8 threads. The two slices' and then two tops' sign-off runs went side by side at 5 threads each, and the ECO top's alone at 8, because three top sign-offs side by side ran out of the machine's 47 GB in run 043. The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
 

@@ -6,7 +6,7 @@ LOG is the run's whole output, ending in a line 'EXIT <status>'; CLONE is the cl
 The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the six sign-off runs (release
 1.2's slice, release 1.1's top and release 1.2's ECO top, the 1.50 GHz grade's slice and top, and the compact derivative's
 top: checks, notes, figures, verdict), the drop of each net from their sign-off reports, the clock arrival items of the four
-tops' sign-off reports (the reference of every port budget, at each corner), the own checks' result lines, the grade's and
+tops' sign-off reports (the reference of every port budget, at each corner), the own checks' result lines with both digest comparisons, the grade's and
 the derivative's correlation tables, the hand-off manifests' headers and top lines and the pin summary of each level. The clone's paths are written as build/. Anything
 that cannot be found stops the script, so an excerpt is never partial.
 """
@@ -72,7 +72,7 @@ for level in ("rast_top", "rast_top_eco", "rast_top_1g50", "rast_top_compact"):
 first = next((i for i, line in enumerate(lines) if i > starts[-1] and line.startswith("SIGNOFF ")), None)
 keep = re.compile(r"^(pass |FAIL |note |figure |not applicable|floorplan check|CHECK |equivalence |xstate|XSTATE|resets released"
                   r"|checked |chain scan_in|scan flops|scan shift|SCAN SHIFT|flat timing|[a-z_]+: (pass|FAIL)"
-                  r"|diagnosis: |cone: |worst (setup|hold) |path compare: |(slow|fast): setup|cells \d)")
+                  r"|diagnosis: |cone: |worst (setup|hold) |path compare: |(slow|fast): setup|cells \d|release digests |compact unit: )")
 placements = re.compile(r"^pass (u_slice_\d at |u_back\..*u_macro )")
 chains = re.compile(r"^pass scan_out\[\d+\]: ")
 own, skipped, shifted = [], 0, 0
@@ -85,6 +85,9 @@ for line in lines[first + 1:-1]:
         own.append(clean(line))
 if not own:
     fail("no own check lines after the sign-off runs")
+digests = [line for line in own if line.startswith("release digests ")]
+if len(digests) != 2:
+    fail(f"{len(digests)} digest comparisons after the sign-off runs, 2 expected (release 1.2's and the grade's)")
 out.append(f"# own checks, their result lines; left out: {skipped} lines that place each slice and SRAM, and {shifted} lines"
            " of the scan shift, one a chain, that its SCAN SHIFT line sums")
 out += own + [""]

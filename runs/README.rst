@@ -414,3 +414,27 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 046c: 54,230 synthesized, 74,779 final
      - die 177,323; cells 11,611.8
      - ``046_compact_layouts.rst``
+   * - 047
+     - every level
+     - 4fbd742
+     - ``make signoff`` from a clean clone, stopped: both slices SIGNOFF PASS with ``--release``, then the kernel ended release 1.1's top sign-off for memory while CI ran beside it
+     - slices as run 040 and 045
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``048_release.rst``
+   * - 048
+     - every level, the grade's two and the derivative's top
+     - 668c8af
+     - release 1.4: ``make signoff`` from a clean clone, exit 0 in 196.3 minutes; SIGNOFF PASS with ``--release`` on all six levels, every own check passing, release 1.2's 12 and the grade's 8 final files equal to their digests
+     - derivative: +13.3 (sign-off), +10.2 flat; the others as runs 040 and 045
+     - 0
+     - derivative: +8.3 (sign-off), +4.1 flat
+     -
+     - 0
+     - derivative: 54,230 synthesized, 74,779 final
+     - derivative: die 177,323; cells 11,611.8
+     - ``048_release.rst``

@@ -82,7 +82,7 @@ Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: th
 The compact derivative (release 1.4)
 ------------------------------------
 
-The compact derivative ``rast_top_compact`` is release 1.2's block for a slot of at most 180,000 um^2: the same function (release 1.2's patched RTL with each queue memory on two fakeram_256x64 macros and every memory clock gated), the same clocks, ports, modes and port budgets, release 1.2's slice, and a shorter outline of its own (Barmouth-RAST specification, Compact derivative). It is not a drop-in replacement for release 1.2. ``make compact-handoff`` gathers its top into ``build/handoff_compact/rast_top``, with the file names of release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The slice's files are release 1.2's own (``build/handoff/rast_slice``). The derivative's SDCs are ``constraints/rast_top_compact.func.sdc`` and ``constraints/rast_top_compact.shift.sdc``, release 1.2's with the memory derates on the derivative's macros, and stand in the set as ``rast_top.func.sdc`` and ``rast_top.shift.sdc``.
+Release 1.4 (commit 668c8af, run 048) adds the compact derivative. The compact derivative ``rast_top_compact`` is release 1.2's block for a slot of at most 180,000 um^2: the same function (release 1.2's patched RTL with each queue memory on two fakeram_256x64 macros and every memory clock gated), the same clocks, ports, modes and port budgets, release 1.2's slice, and a shorter outline of its own (Barmouth-RAST specification, Compact derivative). It is not a drop-in replacement for release 1.2. ``make compact-handoff`` gathers its top into ``build/handoff_compact/rast_top``, with the file names of release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The slice's files are release 1.2's own (``build/handoff/rast_slice``). The derivative's SDCs are ``constraints/rast_top_compact.func.sdc`` and ``constraints/rast_top_compact.shift.sdc``, release 1.2's with the memory derates on the derivative's macros, and stand in the set as ``rast_top.func.sdc`` and ``rast_top.shift.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +113,8 @@ A model, LEF or GDS of one product must not be mixed with another's: each top's 
 * Outline: 641.358 x 276.48 um, 177,323 um^2, 2.32:1 against the block's 1.6:1, which is the one change of intent (at 1.6:1 and 180,000 um^2 the die could be at most 536.7 um wide, less than the slice array and the depth columns need).
 * Pins: the same 1,222 signal pins on the same edges and layers as release 1.2's, placed by the same script from the slice positions, so their coordinates differ (``rast_top.pins.txt`` of the derivative's set). On the west edge, ``clk`` is at y = 138.25 um in the middle of the slice row channel, ``scan_en`` and ``rst_n`` within the channel (133.84 and 142.67 um), the AHB-Lite port and ``hclk`` from 0.78 to 33.42 um, ``depth_*`` from 97.04 to 103.44 um, the west scan ports from 108.30 to 168.21 um and ``prim_*`` from 173.07 to 242.12 um. ``cov0_*`` to ``cov3_*`` leave on the north edge and ``cov4_*`` to ``cov7_*`` on the south edge over their slices, and the scan ports of slices 2, 3, 6 and 7 on the east edge within the slice row channel.
 * Supplies: the M9 straps are the supply pins, as in release 1.2, over the new core (y = 2.16 to 274.32 um). The sign-off drop assumes the same 40 um bump array on both rails from the die's corner, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um with pads of 16 um, and feeds each net at three points on every one of its M9 straps under each pad, only where the strap runs (504 VDD and 460 VSS points, ``signoff/rast_top_compact.sources.toml``). The top row of VSS pads, at y = 270 um, reaches 1.5 um past the die's edge.
-* Clock arrival, timed flat with release 1.2's slice netlist and parasitics (flat timing check, run 046c): at SS 520.6 ps earliest, 539.6 ps mean and 587.0 ps latest to the 66,334 clock pins (14,246 top flip-flops, 52,048 slice flip-flops and 40 SRAMs), skew 66.4 ps; at TT 398.7, 415.5 and 451.8 ps; at FF 330.5, 347.7 and 383.2 ps. ``hclk`` reaches its 48 flip-flops at 27.7, 77.9 and 92.4 ps at SS. The SRAM clock pins sit behind their clock gates and a buffer of the tree.
-* Port budgets are the specification's in ps, counted from the mean clock arrival at the port registers that sign-off measures on the derivative's top (check ``clocks``, run 046c's sign-off): ``clk`` 512.2 ps at SS, 394.4 ps at TT and 328.9 ps at FF, ``hclk`` 70.3, 50.7 and 40.5 ps. The port registers lie within 26.4 ps (``clk``) and 45.3 ps (``hclk``) of these means at SS.
+* Clock arrival, timed flat with release 1.2's slice netlist and parasitics (flat timing check, runs 046c and 048): at SS 520.6 ps earliest, 539.6 ps mean and 587.0 ps latest to the 66,334 clock pins (14,246 top flip-flops, 52,048 slice flip-flops and 40 SRAMs), skew 66.4 ps; at TT 398.7, 415.5 and 451.8 ps; at FF 330.5, 347.7 and 383.2 ps. ``hclk`` reaches its 48 flip-flops at 27.7, 77.9 and 92.4 ps at SS. The SRAM clock pins sit behind their clock gates and a buffer of the tree.
+* Port budgets are the specification's in ps, counted from the mean clock arrival at the port registers that sign-off measures on the derivative's top (check ``clocks``, the sign-off of run 046c and of run 048): ``clk`` 512.2 ps at SS, 394.4 ps at TT and 328.9 ps at FF, ``hclk`` 70.3, 50.7 and 40.5 ps. The port registers lie within 26.4 ps (``clk``) and 45.3 ps (``hclk``) of these means at SS.
 * Power and drop at SS on the workload, and the figures that sign-off measured on the derivative, are in the README's table and Barmouth-RAST releases, Release 1.4.
 
 Changes from release 1.0

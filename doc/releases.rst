@@ -1,12 +1,12 @@
 Barmouth-RAST releases
 ======================
 
-A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.2 stays the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels beside it (Barmouth-RAST specification, Speed grades), and release 1.4 is to add the compact derivative's top (Barmouth-RAST specification, Compact derivative).
+A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.2 stays the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels beside it (Barmouth-RAST specification, Speed grades), and release 1.4 adds the compact derivative's top (Barmouth-RAST specification, Compact derivative).
 
 Release 1.4: the compact derivative
 -----------------------------------
 
-Release 1.4 adds the compact derivative ``rast_top_compact`` for a slot of at most 180,000 um^2 (Barmouth-RAST specification, Compact derivative): release 1.2's function at 1.45 GHz with each queue memory on two fakeram_256x64 macros and every memory clock gated, on release 1.2's slice, in a die of 641.358 x 276.48 um (177,323 um^2, 2.32:1). Release 1.2 and the grade stay as they are. Release 1.4 is not declared yet: no ``make signoff`` of a clean clone has run with the derivative. The derivative's figures below come from run 046c, the third layout of its plan (``runs/046_compact_layouts.rst``), and from the whole sign-off of that layout on a build of commit 5b1b867 with release 1.2's slice signed off in the same build, which gave **SIGNOFF PASS** (28 checks passed) without ``--release``, outside the clean clone, where the lock cannot be read. Release 1.2's figures come from run 040.
+Release 1.4 adds the compact derivative ``rast_top_compact`` for a slot of at most 180,000 um^2 (Barmouth-RAST specification, Compact derivative): release 1.2's function at 1.45 GHz with each queue memory on two fakeram_256x64 macros and every memory clock gated, on release 1.2's slice, in a die of 641.358 x 276.48 um (177,323 um^2, 2.32:1). Release 1.2 and the grade stay as they are. **Release 1.4 is commit 668c8af.** Run 048 (``runs/048_release.rst``, excerpt ``runs/signoff/release_048.txt``) is ``make signoff`` in a clean clone of 668c8af, beside the specification's limits: SIGNOFF PASS with ``--release`` on release 1.2's three levels, the grade's two and the derivative's top (30 checks), every own check of the three products passed, and release 1.2's 12 and the grade's 8 final files equal their digests. The derivative's figures below come from run 048, and each equals that of run 046c, the third layout of its plan (``runs/046_compact_layouts.rst``), whose sign-off ran without ``--release``. Release 1.2's figures come from run 040.
 
 The derivative against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -16,7 +16,7 @@ The derivative against release 1.2
 
    * - Figure
      - Release 1.2 (92bd142, run 040)
-     - Derivative (run 046c)
+     - Derivative (release 1.4, run 048)
      - Target
    * - Die, area and ratio
      - 573.696 x 358.56 um, 205,704 um^2, 1.60:1
@@ -639,6 +639,8 @@ Release 1.0 is commit 3cef64d (run 036, ``runs/036_release.rst``). It stays buil
 Closed items
 ------------
 
+- Release 1.4 (668c8af) is the compact derivative's top beside releases 1.2 and 1.3, and its whole ``make signoff`` passed from a clean clone in run 048, with every target of the specification met in the smaller outline.
+- CI removes each level's stage databases once its final files and views are made, before sign-off's layout checks: CI of 4fbd742 ran out of disk on the CI host with a 31 GB build, and CI of b4065de passed with its build at most 15.1 GiB (run record 048). Its time, 2,927 s, was taken beside other runs; CI of d5d5542, the same targets without the removals, passed alone in 2,850 s.
 - CI runs under 60 minutes alone with the grade. ``.ci/run`` with an empty HOME in a clean clone of 52e1387, which runs release 1.1 and 1.2's part and the grade's part side by side, passed in 2,871 s (47.9 minutes) with nothing else running on the machine (run record 045, ``runs/045_release.rst``).
 - Release 1.3 (8eb3608) is the 1.50 GHz grade of both levels beside release 1.2, and its whole ``make signoff`` passed from a clean clone in run 045. The grade is signed off with the release bars and is drop-in for release 1.2 by the exact comparison of abstracts, supply straps and feed points. Every own check of release 1.2 is run on it, and release 1.2 is rebuilt byte for byte beside it.
 - The correlation tool and its records are in place.
@@ -662,7 +664,7 @@ Nothing is listed in ``signoff/pending``. These limits stand and are written dow
 The compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 1.4 is not declared. The derivative's sign-off ran outside a clean clone, where ``lock`` reads N/A, and without ``--release``. Its hand-off set was gathered once, by ``make compact-handoff`` in CI's clean clone of d5d5542 after CI, and its manifest marks all ten of the top's files as changed from release 1.2's (GDS, LEF, the three Liberty models, netlist, SPEF, both SDCs and the pin summary).
+- The derivative's hand-off manifest marks all ten of the top's files as changed from release 1.2's (GDS, LEF, the three Liberty models, netlist, SPEF, both SDCs and the pin summary): it is not a drop-in replacement for release 1.2.
 - The derivative misses the correlation target of 3 ps in two classes, both with the flow pessimistic: slice pins in hold by 31.3 ps and the other class in setup by 5.7 ps (Release 1.4, Correlation of the flow with sign-off).
 - The derivative's clock check judges no rising edge at time 0, where a random start of a netlist gives some gated clocks an edge, no rise to X, and nothing in a run with ``+macro_clock_off``, which the scan shift passes because the gates are open in shift by design. Its activity count assumes a fixed period and the bench's 1 ps precision, and includes about 15 reset cycles. The check's code stands in both of the derivative's memory models.
 - Inverting one address bit on one queue half or tying a gate's enable high changes no read data; only the pairing check and the clock check see them, and sign-off's mutant analysis sets such a mutant aside.
@@ -710,7 +712,28 @@ A release is its commit, and nothing built is committed. It is rebuilt in a clea
 
 ``make handoff`` writes the following for each level into ``build/handoff/rast_top`` (release 1.2's ECO top) and ``build/handoff/rast_slice``: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift``, a pin summary, and for the slice the register file port report at SS and FF. ``build/handoff/MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into ``build/handoff_release_1.1``, and the manifest marks each file of release 1.2 as the same as there or changed. ``make grade-handoff`` gathers the grade's set in the same form into ``build/handoff_1g50``, and ``make compact-handoff`` the derivative's top into ``build/handoff_compact``, each with a manifest that marks each file as the same as release 1.2's or changed.
 
-Run 045 took 158.5 minutes on this machine's 15 cores, with an empty ``build/`` and layouts at 8 threads. The two slices' and then two tops' sign-off runs went side by side at 5 threads each, and the ECO top's alone at 8, because three top sign-offs side by side ran out of the machine's 47 GB in run 043. The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
+Run 048, release 1.4's, took 196.3 minutes on this machine's 15 cores, with the ECO top's and the derivative's sign-off side by side after the first two tops' (``runs/048_release.rst``). Run 045 took 158.5 minutes, with an empty ``build/`` and layouts at 8 threads. The two slices' and then two tops' sign-off runs went side by side at 5 threads each, and the ECO top's alone at 8, because three top sign-offs side by side ran out of the machine's 47 GB in run 043. The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
+
+Make targets
+~~~~~~~~~~~~
+
+Besides ``make test`` and ``make signoff``::
+
+   make slice-final        # slice to GDS; slice-views, its LEF, Liberty and merge GDS
+   make top-final          # top to GDS, netlist, SDC and SPEF; top-views, its LEF and Liberty at SS, TT and FF
+   make top-sources        # rewrite the top's supply feed points after a floorplan change
+   make eco-source         # release 1.2's patched sources in build/eco/src
+   make eco-cone           # registers that the patch changes in release 1.1's synthesized top
+   make eco-layout         # metal-only change of release 1.1's top; eco-views, its LEF and Liberty
+   make eco-checks         # the ECO top's own checks, with eco-timing
+   make grade-slice        # the grade's slice to GDS and views, in build/1g50; grade-top, its top
+   make grade-checks       # the grade's own checks and drop-in comparison; grade-correlation
+   make release-1.2-check  # release 1.2's final files against run 040's digests
+   make release-1.3-check  # the grade's final files against run 045's digests
+   make compact-source     # the derivative's sources in build/compact/src; compact-diff checks them
+   make compact-top        # the derivative's top to GDS and views, on release 1.2's slice
+   make compact-checks     # the derivative's own checks; compact-unit, compact-correlation
+   make handoff            # release 1.2's hand-off set; grade-handoff and compact-handoff the others'
 
 Repository layout
 -----------------

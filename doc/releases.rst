@@ -664,6 +664,8 @@ Nothing is listed in ``signoff/pending``. These limits stand and are written dow
 The compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
+- The derivative's SRAM activity (11.33% at the queue halves, 22.89% at the depth macros) was counted by its memory models in run 046 and not counted again in run 048; sign-off's power in run 048 reads its own activity from the workload and equals run 046c's.
+- CI with the removal of the stage databases was timed only beside other runs (2,927 s on b4065de); CI of d5d5542, the same targets without the removals, passed alone in 2,850 s.
 - The derivative's hand-off manifest marks all ten of the top's files as changed from release 1.2's (GDS, LEF, the three Liberty models, netlist, SPEF, both SDCs and the pin summary): it is not a drop-in replacement for release 1.2.
 - The derivative misses the correlation target of 3 ps in two classes, both with the flow pessimistic: slice pins in hold by 31.3 ps and the other class in setup by 5.7 ps (Release 1.4, Correlation of the flow with sign-off).
 - The derivative's clock check judges no rising edge at time 0, where a random start of a netlist gives some gated clocks an edge, no rise to X, and nothing in a run with ``+macro_clock_off``, which the scan shift passes because the gates are open in shift by design. Its activity count assumes a fixed period and the bench's 1 ps precision, and includes about 15 reset cycles. The check's code stands in both of the derivative's memory models.

@@ -178,3 +178,22 @@ signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout 
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# coarse depth bounds (Barmouth-RAST specification, Coarse depth), proved on the RTL's depth store with the traversal
+# free but for its registered hold: an update is written at most 26 cycles after it is taken, and a steal holds the
+# traversal for at most three cycles; the same model with a bound of 25 must fail
+DEPTH_PROOF = $(BUILD)/formal/depth_latency
+DEPTH_PROOF_RTL = rtl/rast_pkg.sv rtl/rast_clock_gate.sv rtl/rast_sram_256x256.sv rtl/rast_depth_store.sv tests/models/ICGx1_ASAP7_75t_R.v
+.PHONY: depth-latency-proof
+depth-latency-proof:
+	rm -rf $(DEPTH_PROOF)
+	mkdir -p $(DEPTH_PROOF)
+	cp tests/formal/depth_latency/* $(DEPTH_PROOF)/
+	printf '%s\n' $(abspath $(DEPTH_PROOF_RTL)) fakeram7_256x256_stub.sv clock_toggle_stub.sv depth_latency_check.sv > $(DEPTH_PROOF)/files.txt
+	(cd $(DEPTH_PROOF) && timeout 600 sby -f depth_latency.sby prove26 > prove26.log 2>&1); status=$$?; \
+	grep -E 'DONE \((PASS|FAIL|ERROR|UNKNOWN)' $(DEPTH_PROOF)/prove26.log | tail -1; \
+	[ $$status -eq 0 ] || { echo "FAIL depth-latency-proof: the bound of 26 cycles is not proved (exit $$status)"; exit 1; }
+	(cd $(DEPTH_PROOF) && timeout 600 sby -f depth_latency.sby prove25 > prove25.log 2>&1); status=$$?; \
+	grep -E 'DONE \((PASS|FAIL|ERROR|UNKNOWN)' $(DEPTH_PROOF)/prove25.log | tail -1; \
+	grep -q 'DONE (FAIL' $(DEPTH_PROOF)/prove25.log || { echo "FAIL depth-latency-proof: a bound of 25 cycles did not fail (exit $$status)"; exit 1; }
+	echo "pass depth-latency-proof: written within 26 cycles, steals at most three cycles long and seven apart; 25 fails"

@@ -273,7 +273,7 @@ Every slice port is registered inside the slice, and its budget is the delay out
      - 400 ps in
      - 269 ps
    * - ``rst_n``
-     - output of ``rast_reset_sync``, buffered across the die
+     - the slice row's region reset register
      - 250 ps
      - 400 ps in
      - 269 ps

@@ -207,7 +207,7 @@ The port registers lie within 27.0 ps (``clk``) and 44.7 ps (``hclk``) of these 
 Clocks
 ------
 
-``clk`` is the 1.45 GHz core clock (689.655 ps) and ``hclk`` the 800 MHz fabric clock (1.25 ns). The two are asynchronous: every path between them enters a two-stage synchroniser or is data held behind a synchronised handshake. In scan shift both run at 200 MHz.
+``clk`` is the 1.45 GHz core clock (689.655 ps) and ``hclk`` the 800 MHz fabric clock (1.25 ns). The two are asynchronous: every path between them enters a two-stage synchroniser or is data held behind a synchronised handshake. ``hclk`` may stop between AHB transfers. In scan shift both run at 200 MHz.
 
 The insertion delay from the ``clk`` pin to each of the block's 66,318 clock pins (14,246 top flip-flops, 52,048 slice flip-flops and 24 SRAMs), timed flat with every slice's netlist and parasitics (flat timing check), is:
 
@@ -256,16 +256,16 @@ Resets
    * - both
      - the longer of the two
 
-Both clocks must run during either reset. AHB-Lite accesses to core registers complete with ERROR while the core is in reset. The effect of each reset alone is in the specification (Barmouth-RAST specification, Clocks, resets and modes).
+Both clocks must run during either reset. AHB-Lite accesses to core registers complete with ERROR while the core is in reset. Depth updates for coverage sent before ``rst_n`` are applied if they are offered after it, so the depth units must be reset with the block or drop them. The effect of each reset alone is in the specification (Barmouth-RAST specification, Clocks, resets and modes).
 
 Clear sequence and STATUS.IDLE
 ------------------------------
 
 After ``rst_n`` the block clears coarse depth, 256 cycles of writes, before ``prim_ready`` and ``depth_ready`` first rise. To start a new frame, software:
 
-1. waits until ``STATUS.IDLE`` (address 0x04, bit 0) reads 1: nothing is in the block from the input register to the last coverage, and no depth update is waiting or in flight;
+1. waits until ``STATUS.IDLE`` (address 0x04, bit 0, defined in the interface specification) reads 1;
 2. waits until the depth units have returned, and the block has taken, every depth update of the finished frame;
-3. writes 1 to ``CONTROL.CLEAR`` (address 0x00, bit 0). ``prim_ready`` and ``depth_ready`` fall, ``STATUS.CLEARING`` (bit 1) reads 1, every tile maximum of both eyes is set to 0xFFFF in 256 cycles, and the ready signals rise again. The bench holds every clear it starts to 256 to 355 core cycles from the write to the ready signals' rise.
+3. writes 1 to ``CONTROL.CLEAR`` (address 0x00, bit 0). ``prim_ready`` and ``depth_ready`` fall, ``STATUS.CLEARING`` (bit 1) reads 1, every tile maximum of both eyes is set to 0xFFFF in 256 cycles, and the ready signals rise again. In an idle block the ready signals rise 256 to 355 ``clk`` cycles after the address phase of the CLEAR write.
 
 A clear written before step 2 can be followed by late updates of the old frame, which would then reject visible tiles of the new one. The registers and their ERROR responses are in the interface specification (Barmouth-RAST interface, AHB-Lite registers).
 

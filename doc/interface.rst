@@ -183,7 +183,7 @@ After core reset, coarse depth is cleared before ``prim_ready`` and ``depth_read
 AHB-Lite registers
 ------------------
 
-The slave decodes ``ahb_haddr[7:0]`` when ``ahb_hsel`` is 1. Every register is 32 bits wide and is held in the core domain. An access is carried to the core by a four-phase request and acknowledge handshake, during which ``ahb_hreadyout`` is 0 for a number of cycles that depends on the clock ratio.
+The slave decodes ``ahb_haddr[7:0]`` when ``ahb_hsel`` is 1. Every register is 32 bits wide and is held in the core domain. An access is carried to the core by a four-phase request and acknowledge handshake, during which ``ahb_hreadyout`` is 0 for at most 7 ``hclk`` cycles at the rated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +197,12 @@ The slave decodes ``ahb_haddr[7:0]`` when ``ahb_hsel`` is 1. Every register is 3
      - CONTROL
      - W
      - 0
-     - Bit 0 CLEAR: writing 1 starts a coarse depth clear. Ignored while a clear runs. Bit 1 COUNTERS: writing 1 sets GROUPS_LEFT, GROUPS_RIGHT and PRIMITIVES to zero. Reads return 0.
+     - Bit 0 CLEAR: writing 1 starts a coarse depth clear. Ignored while a clear waits or runs. Bit 1 COUNTERS: writing 1 sets GROUPS_LEFT, GROUPS_RIGHT and PRIMITIVES to zero. Bits 31:2 are ignored. Reads return 0.
    * - 0x04
      - STATUS
      - R
-     - 0
-     - Bit 0 IDLE: nothing is in the block from the input register to the last coverage, and no depth update is waiting or in flight. Bit 1 CLEARING: a coarse depth clear is waiting or running.
+     - 0x2
+     - Bit 0 IDLE: nothing is in the block from the input register to the last coverage, no depth update is waiting or in flight, and no coarse depth clear is waiting or running. Bit 1 CLEARING: a coarse depth clear is waiting or running. Bits 31:2 read 0.
    * - 0x08
      - GROUPS_LEFT
      - R
@@ -262,6 +262,8 @@ The slave also responds with the two-cycle ERROR response, whatever the size, to
 * an address not in the table,
 * a write to a read-only register,
 * any access while the core is in reset, as seen through the synchronised copy of the core's reset state.
+
+A transfer refused with ERROR has no effect.
 
 These are the rules of release 1.2. Releases 1.0 and 1.1 refuse every transfer whose ``ahb_hsize`` is not word (2) with the ERROR response, byte and halfword reads among them, and take word transfers by the same rules.
 

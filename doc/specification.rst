@@ -54,6 +54,8 @@ Data flow
 
 A queue read reaches the coverage port in 6 cycles: read request register, SRAM read, slice input register, register file read, group base, pixel signs with the coverage register. The specification allows 8.
 
+In an idle block group 0 of a one-tile primitive leaves 19 cycles after the primitive is taken, and group k leaves k cycles after group 0. A group with no covered pixel raises no ``valid``.
+
 Arithmetic
 ----------
 
@@ -123,13 +125,13 @@ Coarse depth
 
 Coarse depth holds 16-bit tile maxima for a 2048x2048 eye per view, in four fakeram7_256x256 macros per view. The bank is ty[1:0], the word address {ty[6:2], tx[6:4]}, and the lane within the 256-bit word tx[3:0], 16 bits per lane.
 
-The traversal reads one bank per view per cycle, the bank of its current row, and has priority. A depth update (view, tile x, tile y, maximum) replaces one lane. It is a read-modify-write, because the macros have no write mask. An update waits until its bank is free, reads the word, merges its lane and writes the word back. A second update to a word that is between its read and its write is merged into the pending word and is not read again (forwarding). An update that has waited 8 cycles takes its bank: the traversal holds, through a registered hold, for its read and its write. Updates are applied in the order in which they were accepted.
+The traversal reads one bank per view per cycle, the bank of its current row, and has priority. A depth update (view, tile x, tile y, maximum) replaces one lane. It is a read-modify-write, because the macros have no write mask. An update waits until its bank is free, reads the word, merges its lane and writes the word back. A second update to a word that is between its read and its write is merged into the pending word and is not read again (forwarding). An update that has waited 8 cycles takes its bank through a registered hold of the traversal. Each time an update takes its bank, the traversal holds for at most three cycles. An update is written at most 26 cycles after it is taken. Updates are applied in the order in which they were accepted.
 
 The order of a depth update and a traversal read of the same tile is free. A traversal read that meets an update of the same tile returns either the maximum before the update or the one after it, and never any other value.
 
 Clear. After core reset, and on the register command CLEAR, the top clears coarse depth. It first drops ``prim_ready`` and ``depth_ready`` and waits until no accepted primitive can still read coarse depth (input register, setup, setup FIFO, allocation, traversal and tile test all empty) and the update path (waiting, read, merge and forwarding registers) is empty. It then writes 0xFFFF into every lane of every word, all macros in parallel, in 256 cycles, and raises the ready signals again. The queues and slices are not drained by a clear, because they never read coarse depth.
 
-Depth updates that the depth units return for tiles still queued when a clear starts would land in the cleared store. Software must therefore wait for the IDLE status (everything from the input register to the last coverage, and the update path, empty) and for the depth updates of the finished frame to be accepted before it writes CLEAR. The interface specification states this rule.
+Depth updates that the depth units return for tiles still queued when a clear starts would land in the cleared store. Software must therefore wait for the IDLE status (Barmouth-RAST interface, AHB-Lite registers) and for the depth updates of the finished frame to be accepted before it writes CLEAR. The interface specification states this rule.
 
 Clocks, resets and modes
 ------------------------

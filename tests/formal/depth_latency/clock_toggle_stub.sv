@@ -1,0 +1,5 @@
+(* blackbox *)
+module clock_toggle (
+  input logic clk
+);
+endmodule

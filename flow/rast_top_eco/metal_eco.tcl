@@ -64,16 +64,41 @@ set touched [lsort -unique $touched]
 puts "metal eco: [llength $changes] connections on [llength $touched] nets"
 
 # only the touched nets lose their wires and are routed again, on the layers that ECO_SIGNAL_LAYERS allows
+# A start that an earlier metal change wrote keeps that change's signal layers, under which the slices' pins
+# cannot be reached, so the flow's layers are set again for the full pass.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route
-global_route -start_incremental
-set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
+
+# A long net that gains a pin (ECO_WIDE_NETS) is routed in a pass of its own on the layers that it used before
+# (ECO_WIDE_LAYERS), since on M2 and M3 alone it would run slower and its old upper wires would have to go anyway.
+set wide_nets [expr {[info exists ::env(ECO_WIDE_NETS)] ? $::env(ECO_WIDE_NETS) : ""}]
+proc reroute {nets layers} {
+  global_route -start_incremental
+  set_routing_layers -signal $layers
+  foreach net $nets {
+    puts "metal eco: rerouting [$net getName] on $layers, [llength [$net getITerms]] pins"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+set narrow {}
+set wide {}
 foreach net $touched {
-  puts "metal eco: rerouting [$net getName], [llength [$net getITerms]] pins"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[lsearch -exact $wide_nets [$net getName]] >= 0} {
+    lappend wide $net
+  } else {
+    lappend narrow $net
   }
 }
-global_route -end_incremental
+if {[llength $wide] != [llength $wide_nets]} {
+  error "metal eco: ECO_WIDE_NETS names nets that the connections do not touch: $wide_nets"
+}
+reroute $narrow $::env(ECO_SIGNAL_LAYERS)
+if {[llength $wide]} {
+  reroute $wide $::env(ECO_WIDE_LAYERS)
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

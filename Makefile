@@ -431,6 +431,9 @@ include grade/grade.mk
 # release 1.4: the compact derivative
 include compact/compact.mk
 
+# release 1.5: the register access held through a core reset, in all three products
+include mend/mend.mk
+
 # hand-off set: the slice and release 1.2's top, the metal-only change of release 1.1's, with a manifest of sizes,
 # digests and the commit that marks each file as the same as in release 1.1's set or changed; release 1.1's own set
 # is gathered beside it, as its hand-off target did

@@ -21,7 +21,7 @@ CI_GRADE_LOG = $(BUILD)/ci_grade.log
 CI_COMPACT_LOG = $(BUILD)/ci_compact.log
 CI_COMPACT_FUNCTION_LOG = $(BUILD)/ci_compact_function.log
 test:
-	$(MAKE) --no-print-directory eco-source slice-views compact-source ci-prune-slice
+	$(MAKE) --no-print-directory eco-source slice-views compact-source mend-source ci-prune-slice
 	status=0; \
 	{ $(MAKE) --no-print-directory test-grade > $(CI_GRADE_LOG) 2>&1; grade=$$?; \
 	  $(MAKE) --no-print-directory test-compact > $(CI_COMPACT_LOG) 2>&1; compact=$$?; \
@@ -38,9 +38,11 @@ test:
 
 .PHONY: test-release test-grade
 test-release: function-top function-slice layout-slice route-drc-slice early-slice floorplan-check-slice top-place early-top top-final top-views ci-prune-top floorplan-check-top layout-top route-drc-top sources-check-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift \
-	function-eco eco-layout eco-views ci-prune-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check release-1.2-check
+	function-mend eco-layout eco-views ci-prune-eco layout-eco route-drc-eco eco-floorplan-check eco-equiv-check release-1.2-check \
+	mend-diff mend-layout layout-mend mend-ci
 
-test-grade: grade-slice grade-top grade-ci-prune grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv release-1.3-check
+test-grade: grade-slice grade-top grade-ci-prune grade-layout-slice grade-layout-top grade-route-drc grade-floorplan-check grade-equiv release-1.3-check \
+	grade-mend-layout grade-layout-mend grade-mend-ci
 
 # CI's disk. CI of 4fbd742 stopped on a full disk in the ECO top's final stage: with the derivative's chain, a whole CI
 # build had grown to 31 GB. Once a level's final files, timing reports and views are made, and before sign-off judges
@@ -78,6 +80,11 @@ function-top:
 function-eco: eco-source
 	signoff run signoff/rast_top_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco_function
 
+# release 1.5's function, which CI runs in place of release 1.2's: the bench holds release 1.2's tests and the core
+# reset during a read's acknowledge
+function-mend: mend-source
+	signoff run signoff/rast_top_mend.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_mend_function
+
 function-slice:
 	signoff run signoff/rast_slice.toml --only lock,design,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 
@@ -94,6 +101,17 @@ layout-top: top-final
 # and frozen's check of the cells and the layers that the change must leave as they were.
 layout-eco: eco-layout eco-synth
 	signoff run signoff/rast_top_eco.toml --only frozen,placement,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco_layout
+
+# release 1.5's metal-only changes, judged as release 1.2's
+.PHONY: layout-mend grade-layout-mend compact-layout-mend
+layout-mend: mend-layout
+	signoff run signoff/rast_top_mend.toml --only frozen,placement,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_mend_layout
+
+grade-layout-mend: grade-mend-layout
+	signoff run signoff/rast_top_1g50_mend.toml --only frozen,placement,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_grade_mend_layout
+
+compact-layout-mend: compact-mend-layout
+	signoff run signoff/rast_top_compact_mend.toml --only frozen,placement,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_mend_layout
 
 # the 1.50 GHz grade's layouts, judged as release 1.2's levels are; the top's routing check is left to make signoff
 # for time, as for the ECO top, and CI has the router's DRC count of both levels
@@ -152,29 +170,29 @@ flat-timing:
 	checks/run_flat_timing.sh $(CHECKS)/flat
 
 # every level from its sources: release 1.1's top, release 1.2's metal-only change of it, the 1.50 GHz grade of
-# both levels and the compact derivative's top, the whole sign-off of each with the release bars, then the own checks
-# and both releases' digests; the two slices are signed off side by side, then the tops, each after its slice, whose
-# report it reads; every step runs, and the target fails if any of them did. Three top sign-offs side by side ran out
-# of the machine's 47 GB in run 043, and the kernel ended the ECO top's, so the tops run two at a time: release 1.1's
-# and the grade's, then the ECO top's and the derivative's.
+# both levels, the compact derivative's top and release 1.5's metal-only change of each of the three tops, then the
+# whole sign-off with the release bars of the levels that release 1.5 ships (both slices and the three changed
+# tops), the own checks and both earlier releases' digests. The starts of the changes are signed off at their own
+# releases and checked here by their digests and own checks. The two slices are signed off side by side, then the
+# tops, each after its slice, whose report it reads; every step runs, and the target fails if any of them did.
+# Three top sign-offs side by side ran out of the machine's 47 GB in run 043, so the tops run two at a time.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_LEVELS = rast_slice rast_slice_1g50 rast_top_mend rast_top_1g50_mend rast_top_compact_mend
 signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff grade-slice grade-top grade-handoff \
-	compact-top compact-handoff
+	compact-top compact-handoff mend-all mend-handoff
 	status=0; mkdir -p $(SIGNOFF_LOGS); \
 	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice.log 2>&1 & slice=$$!; \
 	signoff run signoff/rast_slice_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice_1g50.log 2>&1 & grade=$$!; \
 	wait $$slice || status=1; wait $$grade || status=1; \
-	signoff run signoff/rast_top.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top.log 2>&1 & top=$$!; \
-	signoff run signoff/rast_top_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_1g50.log 2>&1 & gradetop=$$!; \
+	signoff run signoff/rast_top_mend.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_mend.log 2>&1 & top=$$!; \
+	signoff run signoff/rast_top_1g50_mend.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_1g50_mend.log 2>&1 & gradetop=$$!; \
 	wait $$top || status=1; wait $$gradetop || status=1; \
-	signoff run signoff/rast_top_eco.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/rast_top_compact.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_compact.log 2>&1 & compact=$$!; \
-	wait $$eco || status=1; wait $$compact || status=1; \
-	for level in rast_slice rast_slice_1g50 rast_top rast_top_eco rast_top_1g50 rast_top_compact; do cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	signoff run signoff/rast_top_compact_mend.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_compact_mend.log 2>&1 || status=1; \
+	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing \
 	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing eco-timing release-1.2-check \
-	  grade-checks grade-correlation release-1.3-check compact-checks compact-unit compact-correlation; do \
+	  grade-checks grade-correlation release-1.3-check compact-checks compact-unit compact-correlation mend-checks-all; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

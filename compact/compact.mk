@@ -92,13 +92,13 @@ compact-flat-timing:
 
 compact-checks: compact-diff compact-floorplan-check compact-route-drc compact-equiv compact-scan-shift compact-xstate compact-flat-timing
 
-# the flow's timing of the derivative's final layout against sign-off's, endpoint by endpoint, as for the grade
+# the flow's timing of release 1.5's derivative top against sign-off's, endpoint by endpoint, as for the grade
 COMPACT_CORRELATION = $(COMPACT_BUILD)/correlation
-COMPACT_SIGNOFF ?= $(BUILD)/signoff/rast_top_compact
+COMPACT_SIGNOFF ?= $(BUILD)/signoff/rast_top_compact_mend
 .PHONY: compact-correlation
 compact-correlation: compact-source
 	$(COMPACT_MAKE) correlation-top CORR_FIXES=order CORR_TOP_SIGNOFF=$(COMPACT_SIGNOFF) \
-	  CORR_TOP_ODB=$(COMPACT_BUILD)/top/final/rast_top.odb CORR_TOP_SPEF=$(COMPACT_BUILD)/top/final/rast_top.spef \
+	  CORR_TOP_ODB=$(COMPACT_BUILD)/mend/final/rast_top.odb CORR_TOP_SPEF=$(COMPACT_BUILD)/mend/final/rast_top.spef \
 	  CORR_TOP_SDC=constraints/rast_top_compact.func.sdc CORR_TOP_OUT=$(COMPACT_CORRELATION)/top
 
 # hand-off set of the derivative, its top alone (the slice is release 1.2's), named as in release 1.2's set so that
@@ -122,17 +122,18 @@ compact-handoff: handoff
 compact-layout: compact-top
 	signoff run signoff/$(COMPACT_LEVEL).toml --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_layout
 
-compact-function: compact-source
-	signoff run signoff/$(COMPACT_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_function
+compact-function: compact-source mend-source
+	signoff run signoff/$(COMPACT_LEVEL)_mend.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_compact_function
 
 COMPACT_LEVEL = rast_top_compact
-test-compact: compact-top compact-ci-prune compact-layout compact-route-drc compact-floorplan-check compact-equiv
+test-compact: compact-top compact-ci-prune compact-layout compact-route-drc compact-floorplan-check compact-equiv \
+	compact-mend-layout compact-layout-mend compact-mend-ci
 
 # CI's disk, as for release 1.2's levels (checks/ci.mk): the derivative's top only, since its slice is release 1.2's
 .PHONY: compact-ci-prune
 compact-ci-prune:
 	$(COMPACT_MAKE) ci-prune-top
-test-compact-function: compact-diff compact-unit compact-function
+test-compact-function: compact-diff mend-diff compact-unit compact-function
 
 compact-unit: compact-source
 	tests/unit/compact/run.sh $(COMPACT_BUILD)/unit

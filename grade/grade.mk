@@ -114,7 +114,7 @@ grade-handoff: handoff
 	python3 flow/common/manifest.py $(GRADE_HANDOFF) $(GRADE_HANDOFF)/MANIFEST.txt --previous $(HANDOFF) --previous-name "release 1.2"
 	grep -E ' (same|changed|new) +rast_' $(GRADE_HANDOFF)/MANIFEST.txt
 
-# the flow's timing of the grade's final layouts against sign-off's, endpoint by endpoint; the flow's session reads
+# the flow's timing of the grade's final slice and release 1.5's top against sign-off's, endpoint by endpoint; the flow's session reads
 # its parasitics before the constraints, as the grade's ECO takes its port references
 GRADE_CORRELATION = $(GRADE_BUILD)/correlation
 .PHONY: grade-correlation
@@ -122,8 +122,8 @@ grade-correlation:
 	status=0; \
 	$(GRADE_MAKE) correlation-slice CORR_FIXES=order CORR_SLICE_SIGNOFF=$(BUILD)/signoff/rast_slice_$(GRADE_NAME) \
 	  CORR_SLICE_SDC=constraints/rast_slice_$(GRADE_NAME).func.sdc CORR_SLICE_OUT=$(GRADE_CORRELATION)/slice || status=1; \
-	$(GRADE_MAKE) correlation-top CORR_FIXES=order CORR_TOP_SIGNOFF=$(BUILD)/signoff/rast_top_$(GRADE_NAME) \
-	  CORR_TOP_ODB=$(GRADE_BUILD)/top/final/rast_top.odb CORR_TOP_SPEF=$(GRADE_BUILD)/top/final/rast_top.spef \
+	$(GRADE_MAKE) correlation-top CORR_FIXES=order CORR_TOP_SIGNOFF=$(BUILD)/signoff/rast_top_$(GRADE_NAME)_mend \
+	  CORR_TOP_ODB=$(GRADE_BUILD)/mend/final/rast_top.odb CORR_TOP_SPEF=$(GRADE_BUILD)/mend/final/rast_top.spef \
 	  CORR_TOP_SDC=constraints/rast_top_$(GRADE_NAME).func.sdc CORR_TOP_OUT=$(GRADE_CORRELATION)/top || status=1; \
 	exit $$status
 

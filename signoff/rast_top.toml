@@ -91,4 +91,4 @@ reason = "the access is held in the AHB domain from before the request rises unt
 [[crossing]]
 scheme = "qualified"
 from = ["u_back.u_regs.access_read_data"]
-reason = "read data is held in the core domain from before the acknowledge rises until the request falls, and the AHB side takes it only behind the synchronised acknowledge"
+reason = "read data is held in the core domain from before the acknowledge rises until the request falls, and the AHB side takes it only behind the synchronised acknowledge; a core reset during the acknowledge starts the access again and reloads it, which release 1.5 mends (signoff/rast_top_mend.toml)"

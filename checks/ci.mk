@@ -206,7 +206,7 @@ DEPTH_PROOF_RTL = rtl/rast_pkg.sv rtl/rast_clock_gate.sv rtl/rast_sram_256x256.s
 depth-latency-proof:
 	rm -rf $(DEPTH_PROOF)
 	mkdir -p $(DEPTH_PROOF)
-	cp tests/formal/depth_latency/* $(DEPTH_PROOF)/
+	cp checks/depth_latency/* $(DEPTH_PROOF)/
 	printf '%s\n' $(abspath $(DEPTH_PROOF_RTL)) fakeram7_256x256_stub.sv clock_toggle_stub.sv depth_latency_check.sv > $(DEPTH_PROOF)/files.txt
 	(cd $(DEPTH_PROOF) && timeout 600 sby -f depth_latency.sby prove26 > prove26.log 2>&1); status=$$?; \
 	grep -E 'DONE \((PASS|FAIL|ERROR|UNKNOWN)' $(DEPTH_PROOF)/prove26.log | tail -1; \

@@ -189,3 +189,23 @@ The derivative's work order, its plan section and its locked limits were read ag
      - The order cited the design review's section on the derivative before that section was written.
      - The section was written before the order was issued.
      - this table
+
+Release 1.5, the read data through a core reset
+-----------------------------------------------
+
+The fault was found in the register block's RTL, not by a review of the plan. The row records it with the other held data of the AHB handshake, read under either reset (Release 1.5 change plan, ``mend/plan.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - high
+     - A core reset that reaches ``rast_regs`` one to four ``clk`` edges after it acknowledges a read clears the acknowledge while the request is still seen, so the block starts the access again in every reset cycle and reloads the read data, which the slave captures for an OKAY response. The read returns the value in reset, or a word that the register never held, and the top's crossing exception on ``access_read_data`` (a maximum delay without a hold check) rested on the data being held.
+     - No access starts while the core is in reset (``access_start`` qualified with ``rst_n``), as a patch on the copies of releases 1.2 and 1.4 and a metal-only change of all three tops. The slave's address fields still load during ``hresetn`` if the bus presents a transfer then, which AHB-Lite does not allow; that is left as it is.
+     - ``core_reset.reads_under_reset`` (144 reads, fails on release 1.2's RTL); sign-off of the three changed tops and ``make mend-checks-all`` (run 049)

@@ -69,6 +69,18 @@ Release 1.2 changes what the block does on the AHB-Lite port, in metal alone on 
 * Spare cells left: group ``spare_1``, next to the AHB slave at the west edge, keeps 12 of its 15 cells (two inverters, the buffer, two NAND2, two NOR2, the OR2, AO21, AOI22, OAI22 and XOR2) on its tie net. The other 83 groups of the top and all of the slices' are unused.
 * Timing: the AHB inputs' worst setup path at SS, from ``ahb_hsize[1]`` to the slave's address clock gate, is now 292.2 ps (release 1.1: 362.0 ps from ``ahb_haddr[2]``) with the 560 ps budget outside. The block's worst paths are unchanged.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 holds a register read's data through a core reset, in metal alone on each product's routed top: release 1.2's top, the grade's top and the derivative's top. In releases 1.0 to 1.4 a core reset that reaches the register block just after it acknowledges a read starts the access again in every reset cycle and reloads the read data, which the AHB slave may be capturing for an OKAY response, so the read can return the register's value in reset or a word that the register never held (Barmouth-RAST interface, Resets). Release 1.5 starts no access while the core is in reset. For an integrator:
+
+* Not changed: the pins, their layers and positions, the outline, the supplies and their straps (M7 to M9 were not touched), the clocks, resets, scan chains and budgets, and the slices. Each top's LEF, pin summary and SDCs equal those of the release that it changes byte for byte (``make mend-handoff``, whose manifests mark each file as the same or changed).
+* Regenerated: each top's GDS, netlist, SPEF and its Liberty models at SS, TT and FF.
+* The change: one spare AND2 gates the enable of the read data's clock gate (``u_back.u_regs.u_read_gate``) with the core reset, ``spare_2_and2_0`` in release 1.2's top, ``spare_1_and2_0`` in the grade's and ``spare_0_and2_0`` in the derivative's. Four nets were routed again in each top, on M2 and M3, except that the register block's core reset branch, which takes the spare's second input in release 1.2's and the grade's tops, was routed again on M2 to M6. No cell was added, removed, moved or resized (Release 1.5 change plan, ``mend/plan.rst``).
+* Spare cells left: in release 1.2's top ``spare_1`` keeps 12 of its 15 cells and ``spare_2`` 14; in the grade's top ``spare_1`` and in the derivative's top ``spare_0`` keep 14. Every other group is unused.
+* Timing: sign-off reads each top's worst setup and hold as before the change (+4.1 and +4.0 ps, the grade's +9.4 and +5.5 ps, the derivative's +13.3 and +8.3 ps), and the read gate's enable from the core reset at +30.3 ps at SS in release 1.2's top (run 049, sign-off with ``--record``). The power at SS on the workload is unchanged.
+* Hand-off: ``make mend-handoff`` gathers the three tops into ``build/handoff_mend``, ``build/handoff_mend_1g50`` and ``build/handoff_mend_compact``, with manifests against the sets of releases 1.2, 1.3 and 1.4. The slices are those of releases 1.2 and 1.3.
+
 The 1.50 GHz grade (release 1.3)
 --------------------------------
 
@@ -256,7 +268,7 @@ Resets
    * - both
      - the longer of the two
 
-Both clocks must run during either reset. AHB-Lite accesses to core registers complete with ERROR while the core is in reset. Depth updates for coverage sent before ``rst_n`` are applied if they are offered after it, so the depth units must be reset with the block or drop them. The effect of each reset alone is in the specification (Barmouth-RAST specification, Clocks, resets and modes).
+Both clocks must run during either reset. AHB-Lite accesses to core registers that start while the core is in reset complete with ERROR, and the interface specification gives the outcome of one that the reset meets (Barmouth-RAST interface, Resets). Depth updates for coverage sent before ``rst_n`` are applied if they are offered after it, so the depth units must be reset with the block or drop them. The effect of each reset alone is in the specification (Barmouth-RAST specification, Clocks, resets and modes).
 
 Clear sequence and STATUS.IDLE
 ------------------------------
@@ -310,7 +322,7 @@ Spare cells
 
 Both levels carry groups of spare cells for logic changes made in metal alone: 30 groups in each slice and 84 in the top, each of two inverters, one buffer, two NAND2, two NOR2 and one each of AND2, OR2, AO21, OA21, AOI22, OAI22, XOR2 and AO32, all LVT, with one TIELOx1 that ties every input of the group (net ``spare_<group>_low``). Outputs are open. The cells are named ``spare_<group>_<function>_<copy>``, fixed and ``dont_touch``, and hold no flip-flop. Every standard cell of the slice is within 10.7 um of a group, and every standard cell of the top outside the clock trunk's corridor within 34.0 um; the 294 cells in the corridor are up to 89.5 um from one. They make up 0.94% of the slice's standard cell area and 1.08% of the top's.
 
-A metal-only change moves the inputs of the spares it uses from the tie net to the logic, connects their outputs to the new loads and leaves the other cells of the group on the tie cell. It changes no base layer, so it is made as a script on the routed database, after which the GDS, netlist, SPEF and Liberty models of the level are written again and signed off. A change inside a slice changes every copy of the slice. No metal-only change has been made or scripted in this release.
+A metal-only change moves the inputs of the spares it uses from the tie net to the logic, connects their outputs to the new loads and leaves the other cells of the group on the tie cell. It changes no base layer, so it is made as a script on the routed database, after which the GDS, netlist, SPEF and Liberty models of the level are written again and signed off. A change inside a slice changes every copy of the slice. Releases 1.2 and 1.5 are such changes of the top (Changes in release 1.2, Changes in release 1.5).
 
 What these figures do not cover
 -------------------------------

@@ -272,4 +272,4 @@ IDLE and BUSY transfers, and transfers with ``ahb_hsel`` 0, get a zero-wait OKAY
 Resets
 ------
 
-The minimum reset lengths and the effect of each reset alone are given in the specification (Barmouth-RAST specification, Clocks, resets and modes). From the sixth rising ``clk`` edge after ``rst_n`` falls, and while it stays low, no coverage ``valid`` is 1, and ``prim_ready`` and ``depth_ready`` are 0. An AHB access that is waiting for the core when the core is reset completes with ERROR. After ``hresetn`` alone, the first access to a core register waits until the core has dropped the acknowledge of any earlier request, and then completes normally.
+The minimum reset lengths and the effect of each reset alone are given in the specification (Barmouth-RAST specification, Clocks, resets and modes). From the sixth rising ``clk`` edge after ``rst_n`` falls, and while it stays low, no coverage ``valid`` is 1, and ``prim_ready`` and ``depth_ready`` are 0. An AHB access that is waiting for the core when the core is reset completes with ERROR, unless the slave has already seen the core's acknowledge, in which case it completes with OKAY and, for a read, the value that the register held when the core acknowledged it. Releases 1.0 to 1.4 can return the register's value in reset instead, or a word that the register never held. After ``hresetn`` alone, the first access to a core register waits until the core has dropped the acknowledge of any earlier request, and then completes normally.

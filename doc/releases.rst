@@ -1,7 +1,50 @@
 Barmouth-RAST releases
 ======================
 
-A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.2 stays the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels beside it (Barmouth-RAST specification, Speed grades), and release 1.4 adds the compact derivative's top (Barmouth-RAST specification, Compact derivative).
+A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.2 is the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels beside it (Barmouth-RAST specification, Speed grades), and release 1.4 adds the compact derivative's top (Barmouth-RAST specification, Compact derivative). Release 1.5, not yet declared, changes all three tops in metal alone.
+
+Release 1.5: the read data held through a core reset
+----------------------------------------------------
+
+Release 1.5 mends a fault that every earlier release carries: a core reset that reaches the register block just after it acknowledges a read starts the access again in every reset cycle, and the read data that the AHB slave may be capturing for an OKAY response reloads with the register's value in reset (run record 049, ``runs/049_release_1.5.rst``). ``access_start`` is now qualified with the core reset, as a patch on the copies of releases 1.2 and 1.4 (``mend/release_1.5.patch``, with the bench's new reads under a core reset), and each product's routed top takes the change on one spare AND2 (Release 1.5 change plan, ``mend/plan.rst``). The slices do not change. The figures below are those of run 049, sign-off with ``--record`` in this repository's build of commit b1cdd9b. Release 1.5 is not declared: ``make signoff`` in a clean clone, which signs off both slices and the three changed tops with ``--release``, has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2's top, changed
+     - The grade's top, changed
+     - The derivative's top, changed
+   * - Sign-off (``--record``)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup at SS, hold at FF
+     - +4.1, +4.0 ps (as release 1.2)
+     - +9.4, +5.5 ps (as release 1.3)
+     - +13.3, +8.3 ps (as release 1.4)
+   * - Power at SS on the workload
+     - 286.66 mW (as release 1.2)
+     - 291.76 mW (as release 1.3)
+     - 248.22 mW (as release 1.4)
+   * - Spare AND2 and its second input
+     - ``spare_2_and2_0``; the core reset branch ``net4319``
+     - ``spare_1_and2_0``; the core reset branch ``net24372``
+     - ``spare_0_and2_0``; the acknowledge's next state ``_046788_``
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 4 (goal at most 8)
+     - 0, 0, 0, 0; 4
+     - 0, 0, 0, 0; 4
+   * - Frozen layers (unchanged from the start)
+     - V6 to V9, with the supply layers M8 and M9
+     - V6 to V9
+     - V4 to V9
+   * - Hand-off manifest against the changed release
+     - LEF, pin summary and both SDCs the same; GDS, netlist, SPEF and the three Liberty models changed
+     - as release 1.2's
+     - as release 1.2's
+
+The own checks of each changed top (``make mend-checks-all``) are the router's DRC count, the floorplan with every spare in use, equivalence of the final netlist with the patched RTL, scan shift through every chain, four-state reset of the patched RTL and flat timing, and ``mend-diff`` checks that the patch changes only ``rtl/rast_regs.sv`` and ``tb/rast_tb.sv``. All of them pass on the three tops (run 049): 0 router DRC violations, the floorplans with every spare in use, EQUIVALENT on each top, every chain shifted, and flat timing equal to that of the top each change starts from (release 1.2's +8.5 and +7.3 ps, the grade's +9.4 and +0.2 ps, the derivative's +10.2 and +4.1 ps, with the same insertion delay, skew and SLVT shares).
 
 Release 1.4: the compact derivative
 -----------------------------------
@@ -639,6 +682,7 @@ Release 1.0 is commit 3cef64d (run 036, ``runs/036_release.rst``). It stays buil
 Closed items
 ------------
 
+- Release 1.5's change (run 049): the reads under a core reset fail on release 1.2's RTL and pass on the patched RTL, and the three changed tops pass sign-off and every own check with the figures of the tops they start from.
 - Release 1.4 (668c8af) is the compact derivative's top beside releases 1.2 and 1.3, and its whole ``make signoff`` passed from a clean clone in run 048, with every target of the specification met in the smaller outline.
 - CI removes each level's stage databases once its final files and views are made, before sign-off's layout checks: CI of 4fbd742 ran out of disk on the CI host with a 31 GB build, and CI of b4065de passed with its build at most 15.1 GiB (run record 048). Its time, 2,927 s, was taken beside other runs; CI of d5d5542, the same targets without the removals, passed alone in 2,850 s.
 - CI runs under 60 minutes alone with the grade. ``.ci/run`` with an empty HOME in a clean clone of 52e1387, which runs release 1.1 and 1.2's part and the grade's part side by side, passed in 2,871 s (47.9 minutes) with nothing else running on the machine (run record 045, ``runs/045_release.rst``).
@@ -660,6 +704,16 @@ Standing limits
 ---------------
 
 Nothing is listed in ``signoff/pending``. These limits stand and are written down where they apply.
+
+Release 1.5
+~~~~~~~~~~~
+
+- Release 1.5 is not declared. Its three tops passed sign-off with ``--record`` in this repository's build (run 049), not with ``--release``, and ``make signoff`` has not been run on it in a clean clone. ``runs/excerpt.py`` has not been run on a ``make signoff`` log with release 1.5's levels.
+- In release 1.2's and the grade's tops the register block's core reset branch was routed again on M2 to M6, so their frozen layers start at V6, not at V3 as in release 1.2's change. Sign-off's slack check passes on both tops and none of the ten worst paths of either top moved in the flow's report, but the branch's other loads were not compared one by one.
+- The slave still loads its address fields during ``hresetn`` if the bus presents a transfer then, which AHB-Lite does not allow (Release 1.5 change plan). No test drives a transfer during ``hresetn``.
+- The reads under a core reset sample 6 ``clk`` edges at 24 ``hclk`` phases in zero-delay simulation. They show the returned value, not the metastability that a capture edge close to a changing bit could cause on silicon.
+- CI runs release 1.5's function check (bench, mutants and coverage on the patched copy) in place of release 1.2's.
+- A faulty netlist in the change's equivalence check ends as no answer (exit 2), not as a named difference (run record 049).
 
 The compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -707,9 +761,10 @@ Release contents and rebuild
 A release is its commit, and nothing built is committed. It is rebuilt in a clean clone with::
 
    make signoff     # both levels from the RTL to GDS, release 1.2's metal-only change of the top, the 1.50 GHz grade
-                    # of both levels, the compact derivative's top, their views, the register file reports, the
-                    # hand-off sets, the sign-off command with --release on release 1.2's three levels, the grade's
-                    # two and the derivative's top, then the own checks of all three and both digest lists
+                    # of both levels, the compact derivative's top, release 1.5's metal-only change of all three tops,
+                    # their views, the register file reports, the hand-off sets, the sign-off command with --release
+                    # on both slices and release 1.5's three tops, then the own checks of every product and both
+                    # digest lists
    make handoff     # only the hand-off set, from what the build holds (building what is missing)
 
 ``make handoff`` writes the following for each level into ``build/handoff/rast_top`` (release 1.2's ECO top) and ``build/handoff/rast_slice``: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift``, a pin summary, and for the slice the register file port report at SS and FF. ``build/handoff/MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into ``build/handoff_release_1.1``, and the manifest marks each file of release 1.2 as the same as there or changed. ``make grade-handoff`` gathers the grade's set in the same form into ``build/handoff_1g50``, and ``make compact-handoff`` the derivative's top into ``build/handoff_compact``, each with a manifest that marks each file as the same as release 1.2's or changed.
@@ -736,6 +791,11 @@ Besides ``make test`` and ``make signoff``::
    make compact-top        # the derivative's top to GDS and views, on release 1.2's slice
    make compact-checks     # the derivative's own checks; compact-unit, compact-correlation
    make handoff            # release 1.2's hand-off set; grade-handoff and compact-handoff the others'
+   make mend-source        # release 1.5's patched sources in build/mend; mend-diff checks them
+   make mend-layout        # release 1.5's metal-only change of release 1.2's top; grade-mend-layout, compact-mend-layout
+   make mend-checks-all    # the own checks of release 1.5's three tops; mend-timing, the flow's timing of one
+   make mend-handoff       # release 1.5's three hand-off sets, with manifests against releases 1.2, 1.3 and 1.4
+   make depth-latency-proof  # the coarse depth update bound of 26 cycles, proved on the RTL's depth store
 
 Repository layout
 -----------------
@@ -755,6 +815,8 @@ Repository layout
      - release 1.2's change, with its patch, its plan, the spare connection list, the cone target, the design description writer, the endpoint comparison
    * - ``compact/``
      - release 1.4's compact derivative, with its patch ``release_1.4.patch``, its make targets and its design description writer
+   * - ``mend/``
+     - release 1.5's change, with its patch ``release_1.5.patch``, its plan, the spare connection list of each top and its make targets
    * - ``constraints/``
      - SDC per level and mode (``func``, ``shift``)
    * - ``flow/``

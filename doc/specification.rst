@@ -167,7 +167,7 @@ The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both clo
      - Effect
    * - ``rst_n`` alone
      - 16 ``clk`` cycles and 8 ``hclk`` cycles
-     - Every core register is reset: primitives, tiles, queue contents, register file rings, depth updates in flight and counters are lost. The slices are reset. After reset the top clears coarse depth, with ``prim_ready`` and ``depth_ready`` low. AHB accesses to core registers complete with an ERROR response while the core is in reset.
+     - Every core register is reset: primitives, tiles, queue contents, register file rings, depth updates in flight and counters are lost. The slices are reset. After reset the top clears coarse depth, with ``prim_ready`` and ``depth_ready`` low. AHB accesses to core registers that start while the core is in reset complete with an ERROR response. An access that the core acknowledged before the reset keeps its data (Barmouth-RAST interface, Resets).
    * - ``hresetn`` alone
      - 8 ``hclk`` cycles and 16 ``clk`` cycles
      - The AHB slave is reset and an access in progress is abandoned. The core is not reset. A core-side register access already requested completes in the core, and the AHB side waits until the core has dropped its acknowledge before it issues a new request.

@@ -191,7 +191,7 @@ Every run ends with the queue read latency check, named after the run (``workloa
      - R3, IDLE and CLEAR rule
    * - ``+test=core_reset``
      - Random traffic and updates; ``rst_n`` at the minimum length in each of 8 ``hclk`` cycles of a register read, released at a random ``clk`` phase; a long reset with accesses.
-     - Outputs quiet during reset, the read completes, an access in the first ``hclk`` cycle after release completes, counters read 0, a primitive is taken in the first cycle ``prim_ready`` is 1, ERROR while the core is in reset, coverage of the surviving traffic.
+     - Outputs quiet during reset, the read completes, an access in the first ``hclk`` cycle after release completes, counters read 0, a primitive is taken in the first cycle ``prim_ready`` is 1, ERROR while the core is in reset, coverage of the surviving traffic. In release 1.5's copy also 144 reads under a core reset (Release 1.5, reads under a core reset).
      - Core reset
    * - ``+test=fabric_reset``
      - Random traffic; ``hresetn`` at the minimum length in each cycle of a read and of a write crossing to the core, and once without an access.
@@ -1094,3 +1094,26 @@ Not run
 ~~~~~~~
 
 The netlist runs above were made from sign-off's copies of the flattened netlists, not flattened again, and the gate-level runs of sign-off itself are recorded with the derivative's sign-off (Barmouth-RAST releases, Release 1.4). The synthesized netlist was not run in four states, since it uses cells (``DFFHQNx1_ASAP7_75t_L``) that the cell wrappers made for the final netlist lack. Random two-state starts in the four-state simulator were not repeated with these models.
+
+Release 1.5, reads under a core reset
+-------------------------------------
+
+Release 1.5's patch (``mend/release_1.5.patch``) adds ``reads_under_reset`` to the ``core_reset`` run of the patched copies of releases 1.2 and 1.4, after the feeder stops. Each of its 144 reads pushes one to three one-tile primitives, reads PRIMITIVES with a plain word read, and then issues a second word read of PRIMITIVES at a chosen ``hclk`` edge while ``rst_n`` falls 0.1 ns after rising ``clk`` edge k, counted from 0 at the first ``clk`` edge after the ``hclk`` edge that samples the read's address phase, for k from 0 to 5. The ``hclk`` edge is chosen so that its time after the last ``clk`` edge lies in each of 24 slots of the ``clk`` period in turn. Each reset has the minimum lengths and the block is ready again before the next read. A read must end with ERROR, or with OKAY and exactly the count of the plain read before it, which must itself be nonzero and equal to the model's. The check also needs at least one OKAY and one ERROR, so that the resets fall on both sides of the acknowledge. Only ports are used, so the check also runs in the sign-off gate-level runs.
+
+Where ``rst_n`` falls within a ``clk`` cycle makes no difference, since it enters only the reset synchroniser. With the bench's 1 ps precision the simulated ``clk`` period is 0.690 ns, so the two clocks have 69 phases on a 10 ps grid, and the 24 slots sample them evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verilator 5.046
+     - Four-state simulator
+   * - Release 1.2's patched copy
+     - ``core_reset`` fails: 63 of 144 reads miss (110 OKAY, 34 ERROR); the first miss returns 0 after a read of 2. Seeds 2 to 5: 61 to 63 misses.
+     - the same line
+   * - Release 1.5's patched copy
+     - ``core_reset`` passes: 110 OKAY with the count read before, 34 ERROR; seeds 2 to 5 pass. All twelve runs pass.
+     - all twelve runs pass (seed 1)
+
+On release 1.2's RTL, 0 is returned at every phase for ``rst_n`` after ``clk`` edges 2 and 3, at 14 of 24 phases after edge 1 and at one phase after edge 4. After edge 0 every read ends with ERROR and after edge 5 every read returns the right count. The ``core_reset`` run takes 1.5 to 2.6 s in Verilator (0.3 to 0.4 s before), and all twelve runs 10.3 s. The sign-off command's bench, mutant, coverage and gate-level checks run the changed bench in each release 1.5 sign-off (Barmouth-RAST releases, Release 1.5).
+

@@ -438,3 +438,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - derivative: 54,230 synthesized, 74,779 final
      - derivative: die 177,323; cells 11,611.8
      - ``048_release.rst``
+   * - 049
+     - top: release 1.5's metal change of release 1.2's, the grade's and the derivative's tops
+     - b1cdd9b
+     - metal change, sign-off with ``--record``, own checks
+     - +4.1, +9.4, +13.3 (sign-off); flat +8.5, +9.4, +10.2
+     - 0
+     - +4.0, +5.5, +8.3 (sign-off); flat +7.3, +0.2, +4.1
+     -
+     - 0
+     - as the start of each: 0 cells added, removed, moved or resized; 4 nets rerouted
+     - as the start of each
+     - ``049_release_1.5.rst``

@@ -77,6 +77,26 @@ rast_top_1g50,setup_slack_ns,0.009416
 rast_top_1g50,synth_cells,54376
 rast_top_1g50,timed_endpoints,74752
 rast_top_1g50,wire_length_um,1.63487e+06
+rast_top_1g50_mend,bench_pixel_tests_per_cycle,255.8
+rast_top_1g50_mend,bench_pixel_tests_per_cycle_disparity_0,255.9
+rast_top_1g50_mend,bench_pixel_tests_per_cycle_disparity_110,160
+rast_top_1g50_mend,bench_pixel_tests_per_cycle_disparity_27,239.2
+rast_top_1g50_mend,bench_pixel_tests_per_cycle_disparity_55,205.4
+rast_top_1g50_mend,bench_pixel_tests_per_cycle_one_tile,255.7
+rast_top_1g50_mend,bench_pixel_tests_per_cycle_vertical_bar,256.1
+rast_top_1g50_mend,cell_area_um2,11666.5
+rast_top_1g50_mend,core_area_um2,201696
+rast_top_1g50_mend,die_area_um2,205704
+rast_top_1g50_mend,excepted_endpoints,292
+rast_top_1g50_mend,exceptions,14
+rast_top_1g50_mend,hold_slack_ns,0.005518
+rast_top_1g50_mend,max_delays_ns,5.66667
+rast_top_1g50_mend,period_ns,0.666667
+rast_top_1g50_mend,power_mw,291.764
+rast_top_1g50_mend,setup_slack_ns,0.009416
+rast_top_1g50_mend,synth_cells,54056
+rast_top_1g50_mend,timed_endpoints,74752
+rast_top_1g50_mend,wire_length_um,1.63488e+06
 rast_top_compact,bench_pixel_tests_per_cycle,255.8
 rast_top_compact,bench_pixel_tests_per_cycle_disparity_0,256
 rast_top_compact,bench_pixel_tests_per_cycle_disparity_110,160.5
@@ -97,6 +117,26 @@ rast_top_compact,setup_slack_ns,0.013332
 rast_top_compact,synth_cells,54230
 rast_top_compact,timed_endpoints,75172
 rast_top_compact,wire_length_um,1.57064e+06
+rast_top_compact_mend,bench_pixel_tests_per_cycle,255.8
+rast_top_compact_mend,bench_pixel_tests_per_cycle_disparity_0,256
+rast_top_compact_mend,bench_pixel_tests_per_cycle_disparity_110,160.5
+rast_top_compact_mend,bench_pixel_tests_per_cycle_disparity_27,239.2
+rast_top_compact_mend,bench_pixel_tests_per_cycle_disparity_55,205
+rast_top_compact_mend,bench_pixel_tests_per_cycle_one_tile,255.7
+rast_top_compact_mend,bench_pixel_tests_per_cycle_vertical_bar,256.1
+rast_top_compact_mend,cell_area_um2,11611.8
+rast_top_compact_mend,core_area_um2,173376
+rast_top_compact_mend,die_area_um2,177323
+rast_top_compact_mend,excepted_endpoints,292
+rast_top_compact_mend,exceptions,14
+rast_top_compact_mend,hold_slack_ns,0.008288
+rast_top_compact_mend,max_delays_ns,5.68966
+rast_top_compact_mend,period_ns,0.689655
+rast_top_compact_mend,power_mw,248.219
+rast_top_compact_mend,setup_slack_ns,0.013332
+rast_top_compact_mend,synth_cells,54202
+rast_top_compact_mend,timed_endpoints,75172
+rast_top_compact_mend,wire_length_um,1.57068e+06
 rast_top_eco,bench_pixel_tests_per_cycle,255.8
 rast_top_eco,bench_pixel_tests_per_cycle_disparity_0,256
 rast_top_eco,bench_pixel_tests_per_cycle_disparity_110,160.5
@@ -117,3 +157,23 @@ rast_top_eco,setup_slack_ns,0.00407
 rast_top_eco,synth_cells,54216
 rast_top_eco,timed_endpoints,74758
 rast_top_eco,wire_length_um,1.6385e+06
+rast_top_mend,bench_pixel_tests_per_cycle,255.8
+rast_top_mend,bench_pixel_tests_per_cycle_disparity_0,256
+rast_top_mend,bench_pixel_tests_per_cycle_disparity_110,160.5
+rast_top_mend,bench_pixel_tests_per_cycle_disparity_27,239.2
+rast_top_mend,bench_pixel_tests_per_cycle_disparity_55,205
+rast_top_mend,bench_pixel_tests_per_cycle_one_tile,255.7
+rast_top_mend,bench_pixel_tests_per_cycle_vertical_bar,256.1
+rast_top_mend,cell_area_um2,11677.9
+rast_top_mend,core_area_um2,201696
+rast_top_mend,die_area_um2,205704
+rast_top_mend,excepted_endpoints,292
+rast_top_mend,exceptions,14
+rast_top_mend,hold_slack_ns,0.004004
+rast_top_mend,max_delays_ns,5.68966
+rast_top_mend,period_ns,0.689655
+rast_top_mend,power_mw,286.663
+rast_top_mend,setup_slack_ns,0.004071
+rast_top_mend,synth_cells,54364
+rast_top_mend,timed_endpoints,74758
+rast_top_mend,wire_length_um,1.63855e+06

@@ -23,15 +23,19 @@ The routed top of release 1.1 (run 038), 573.7 x 358.6 um, with the eight slices
 | Macros | 24 SRAMs, 8 slices (derivative 40 SRAMs) | 8 x 256x256, 16 x 256x128 | as release 1.2 | 8 x 256x256, 32 x 256x64, clocks gated |
 | Top cells (synthesized, final), cell area, wire | about 30,000 estimated | 54,216, 75,238; 11,677.9 um^2; 1.6385e6 um | 76,217 final; 11,666 um^2; 1.6349e6 um | 54,230, 74,779; 11,611.8 um^2; 1.5706e6 um |
 | Pixel tests per cycle; queue read to coverage | at least 230; at most 8 cycles | 255.8; 6 | 255.8; bench passes | 255.8; 6 |
+| Release 1.5's metal change (run 049, `--record`): sign-off; setup, hold; power; cells changed, nets rerouted | SIGNOFF PASS | PASS; +4.1, +4.0 ps; 286.66 mW; 0, 4 | PASS; +9.4, +5.5 ps; 291.76 mW; 0, 4 | PASS; +13.3, +8.3 ps; 248.22 mW; 0, 4 |
 
 Release 1.2's figures come from run 040, the grade's from run 045 and the derivative's from run 048, the clean clone's `make signoff` of release 1.4, which also rebuilt release 1.2 and the grade with every figure unchanged; the derivative's SRAM activity was counted by its memory models in run 046, and its power split comes from the per-instance power of run 048's sign-off. The grade's outline, pins, M8 and M9 straps and feed points equal release 1.2's (`make dropin-check`). The full tables are in Barmouth-RAST releases (`doc/releases.rst`).
 
 ## Status
 
+**Release 1.5 is not declared.** It mends a fault of every earlier release: a core reset that reaches the register block just after it acknowledges a read reloads the read data that the AHB slave may be capturing for an OKAY response. The change is a patch on the copies of releases 1.2 and 1.4 (`mend/release_1.5.patch`, with the bench's reads under a core reset, which fail on release 1.2's RTL) and a metal-only change of each of the three routed tops on one spare AND2 (`mend/plan.rst`). In run 049 (`runs/049_release_1.5.rst`, excerpt `runs/signoff/mend_049.txt`) the three changed tops passed sign-off with `--record` in this repository's build of commit b1cdd9b, beside both slices' SIGNOFF PASS with `--release`; `make signoff` in a clean clone has not been run on it.
+
 Release 1.0 is commit 3cef64d, 1.1 is 600e1e3, 1.2 is 92bd142, 1.3 is 8eb3608 and **release 1.4 is 668c8af**. Release 1.2 stays the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels, and release 1.4 adds the compact derivative `rast_top_compact` for a slot of at most 180,000 um^2, on release 1.2's slice (Barmouth-RAST specification, Speed grades and Compact derivative). Run 048 (`runs/048_release.rst`, excerpt `runs/signoff/release_048.txt`) is `make signoff` in a clean clone of 668c8af: SIGNOFF PASS with `--release` on all six levels, every own check passed, and release 1.2's 12 and the grade's 8 final files equal to their digests.
 
 ### Closed
 
+- Release 1.5's change (run 049): the bench's reads under a core reset fail on release 1.2's RTL and pass on the patched RTL; the three changed tops pass sign-off (`--record`) with no cell added, removed, moved or resized and every figure of the table as before, and every own check of the three passes, with flat timing equal to the tops they start from.
 - Release 1.4 (668c8af): the derivative meets every target in the table (runs 046 and 048).
 - Release 1.3 (8eb3608) passed `make signoff` whole, with the grade drop-in for release 1.2 (run 045).
 - Release 1.2 (92bd142) takes narrow AHB reads by a metal-only change of release 1.1's top (run 040), and release 1.1 (600e1e3) meets its bounds (run 038).
@@ -42,6 +46,7 @@ Release 1.0 is commit 3cef64d, 1.1 is 600e1e3, 1.2 is 92bd142, 1.3 is 8eb3608 an
 
 Nothing is listed in `signoff/pending`. The standing limits are in Barmouth-RAST releases, Standing limits; the main ones:
 
+- Release 1.5 is not declared: `make signoff` in a clean clone (both slices and the three changed tops with `--release`) has not been run.
 - The derivative misses the 3 ps correlation target in two classes, slice pins in hold by 31.3 ps and other in setup by 5.7 ps, and the grade by up to 30.2 ps, all with the flow pessimistic.
 - The derivative's clock check judges no edge at time 0 and none in a run with `+macro_clock_off`, which the scan shift passes.
 - The grade's flat hold at FF is +0.2 ps on `scan_in[35]`, which sign-off reads at +7.4 ps.
@@ -52,13 +57,14 @@ Nothing is listed in `signoff/pending`. The standing limits are in Barmouth-RAST
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, KLayout, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` is made on first use.
 
-    make test               # CI: release 1.1 and 1.2 beside the grade's and the derivative's chains
-    make signoff            # every level from its sources, sign-off with --release, own checks, digests
+    make test               # CI: release 1.1, 1.2 and 1.5 beside the grade's and the derivative's chains
+    make signoff            # every level from its sources, sign-off of the shipped levels with --release, own checks, digests
     make slice-final        # slice to GDS; slice-views for its LEF and Liberty
     make top-final          # top to GDS; top-views for its LEF and Liberty
     make eco-layout         # release 1.2's metal-only change of the top; eco-checks
     make grade-top          # the 1.50 GHz grade, in build/1g50; grade-checks
     make compact-top        # the derivative's top, in build/compact; compact-checks, compact-unit
-    make handoff            # release 1.2's hand-off set; grade-handoff, compact-handoff
+    make mend-layout        # release 1.5's change of release 1.2's top; grade- and compact-mend-layout, mend-checks-all
+    make handoff            # release 1.2's hand-off set; grade-handoff, compact-handoff, mend-handoff
 
 The CI entry point `.ci/run` installs what it uses and calls `make test`. Every target, the releases, their rebuild and the hand-off sets are described in Barmouth-RAST releases (`doc/releases.rst`), and what a chip integrator needs is in the Integration notes (`doc/integration.rst`).

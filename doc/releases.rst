@@ -713,6 +713,7 @@ Release 1.5
 - The slave still loads its address fields during ``hresetn`` if the bus presents a transfer then, which AHB-Lite does not allow (Release 1.5 change plan). No test drives a transfer during ``hresetn``.
 - The reads under a core reset sample 6 ``clk`` edges at 24 ``hclk`` phases in zero-delay simulation. They show the returned value, not the metastability that a capture edge close to a changing bit could cause on silicon.
 - CI runs release 1.5's function check (bench, mutants and coverage on the patched copy) in place of release 1.2's.
+- CI of f50781b passed in 3,726 s (62.1 minutes), its first 24 minutes beside a top sign-off (run record 049). It was not timed alone, and it may not run under 60 minutes alone.
 - A faulty netlist in the change's equivalence check ends as no answer (exit 2), not as a named difference (run record 049).
 
 The compact derivative

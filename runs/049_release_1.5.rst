@@ -150,6 +150,16 @@ Own checks
 ``make depth-latency-proof`` (the coarse depth bound of the specification, not part of this change) passed after
 the proof moved to ``checks/``.
 
+CI
+--
+
+``.ci/run`` with an empty HOME in a clean clone of f50781b passed in 3,726 s (62.1 minutes). Its first 24 minutes
+ran beside the derivative's top sign-off, so the time is not CI's alone. Its build folder held at most 21.3 GiB
+(sampled once a minute). Release 1.2's 12 and the grade's 8 final files equalled their digests, and drop-in found 0
+of 4 slice items and 0 of 8 top items different. The three changed tops' final DEFs and the 1.45 GHz top's netlist
+that CI built equal this build's byte for byte. Release 1.5's own layout checks added about 12 minutes against CI
+of b4065de (2,927 s, also beside other runs).
+
 Not done
 --------
 

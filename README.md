@@ -47,6 +47,7 @@ Release 1.0 is commit 3cef64d, 1.1 is 600e1e3, 1.2 is 92bd142, 1.3 is 8eb3608 an
 Nothing is listed in `signoff/pending`. The standing limits are in Barmouth-RAST releases, Standing limits; the main ones:
 
 - Release 1.5 is not declared: `make signoff` in a clean clone (both slices and the three changed tops with `--release`) has not been run.
+- CI of f50781b passed in 3,726 s, over 60 minutes, partly beside a top sign-off and not timed alone (run record 049).
 - The derivative misses the 3 ps correlation target in two classes, slice pins in hold by 31.3 ps and other in setup by 5.7 ps, and the grade by up to 30.2 ps, all with the flow pessimistic.
 - The derivative's clock check judges no edge at time 0 and none in a run with `+macro_clock_off`, which the scan shift passes.
 - The grade's flat hold at FF is +0.2 ps on `scan_in[35]`, which sign-off reads at +7.4 ps.

@@ -183,7 +183,7 @@ After core reset, coarse depth is cleared before ``prim_ready`` and ``depth_read
 AHB-Lite registers
 ------------------
 
-The slave decodes ``ahb_haddr[7:0]`` when ``ahb_hsel`` is 1. Every register is 32 bits wide and is held in the core domain. An access is carried to the core by a four-phase request and acknowledge handshake, during which ``ahb_hreadyout`` is 0 for at most 7 ``hclk`` cycles at the rated clocks.
+The slave decodes ``ahb_haddr[7:0]`` when ``ahb_hsel`` is 1. Every register is 32 bits wide and is held in the core domain. An access is carried to the core by a four-phase request and acknowledge handshake, during which ``ahb_hreadyout`` is 0 for at most 7 ``hclk`` cycles at the rated clocks, and 8 when the access ends with ERROR.
 
 .. list-table::
    :header-rows: 1

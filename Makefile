@@ -434,10 +434,10 @@ include compact/compact.mk
 # release 1.5: the register access held through a core reset, in all three products
 include mend/mend.mk
 
-# hand-off set: the slice and release 1.2's top, the metal-only change of release 1.1's, with a manifest of sizes,
-# digests and the commit that marks each file as the same as in release 1.1's set or changed; release 1.1's own set
-# is gathered beside it, as its hand-off target did
-HANDOFF = $(BUILD)/handoff
+# release 1.2's hand-off set: the slice and release 1.2's top, the metal-only change of release 1.1's, with a manifest
+# of sizes, digests and the commit that marks each file as the same as in release 1.1's set or changed; release 1.1's
+# own set is gathered beside it. Release 1.5's sets, which `make handoff` gathers (mend/mend.mk), are marked against it.
+HANDOFF_1_2 = $(BUILD)/handoff_release_1.2
 HANDOFF_PREVIOUS = $(BUILD)/handoff_release_1.1
 HANDOFF_SLICE = $(SLICE_FINAL)/rast_slice.gds $(SLICE_VIEWS)/rast_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/rast_slice_$(corner).lib) \
 	$(SLICE_FINAL)/rast_slice.v $(SLICE_FINAL)/rast_slice.spef constraints/rast_slice.func.sdc constraints/rast_slice.shift.sdc \
@@ -446,21 +446,21 @@ HANDOFF_TOP = $(TOP_FINAL)/rast_top.gds $(TOP_VIEWS)/rast_top.lef $(foreach corn
 	$(TOP_FINAL)/rast_top.v $(TOP_FINAL)/rast_top.spef constraints/rast_top.func.sdc constraints/rast_top.shift.sdc
 HANDOFF_ECO = $(ECO_FINAL)/rast_top.gds $(ECO_VIEWS)/rast_top.lef $(foreach corner,SS TT FF,$(ECO_VIEWS)/rast_top_$(corner).lib) \
 	$(ECO_FINAL)/rast_top.v $(ECO_FINAL)/rast_top.spef constraints/rast_top.func.sdc constraints/rast_top.shift.sdc
-.PHONY: handoff
-handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_ECO) flow/common/manifest.py flow/common/pin_table.py
-	rm -rf $(HANDOFF) $(HANDOFF_PREVIOUS)
-	mkdir -p $(HANDOFF)/rast_slice $(HANDOFF)/rast_top $(HANDOFF_PREVIOUS)/rast_slice $(HANDOFF_PREVIOUS)/rast_top
+.PHONY: handoff-1.2
+handoff-1.2: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_ECO) flow/common/manifest.py flow/common/pin_table.py
+	rm -rf $(HANDOFF_1_2) $(HANDOFF_PREVIOUS)
+	mkdir -p $(HANDOFF_1_2)/rast_slice $(HANDOFF_1_2)/rast_top $(HANDOFF_PREVIOUS)/rast_slice $(HANDOFF_PREVIOUS)/rast_top
 	cp $(HANDOFF_SLICE) $(HANDOFF_PREVIOUS)/rast_slice/
 	cp $(HANDOFF_TOP) $(HANDOFF_PREVIOUS)/rast_top/
-	cp $(HANDOFF_SLICE) $(HANDOFF)/rast_slice/
-	cp $(HANDOFF_ECO) $(HANDOFF)/rast_top/
-	for set in $(HANDOFF_PREVIOUS) $(HANDOFF); do \
+	cp $(HANDOFF_SLICE) $(HANDOFF_1_2)/rast_slice/
+	cp $(HANDOFF_ECO) $(HANDOFF_1_2)/rast_top/
+	for set in $(HANDOFF_PREVIOUS) $(HANDOFF_1_2); do \
 	  python3 flow/common/pin_table.py $$set/rast_slice/rast_slice.lef > $$set/rast_slice/rast_slice.pins.txt || exit 1; \
 	  python3 flow/common/pin_table.py $$set/rast_top/rast_top.lef > $$set/rast_top/rast_top.pins.txt || exit 1; \
 	done
 	python3 flow/common/manifest.py $(HANDOFF_PREVIOUS) $(HANDOFF_PREVIOUS)/MANIFEST.txt
-	python3 flow/common/manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST.txt --previous $(HANDOFF_PREVIOUS) --previous-name "release 1.1"
-	grep -E ' (same|changed|new) +rast_top/' $(HANDOFF)/MANIFEST.txt
+	python3 flow/common/manifest.py $(HANDOFF_1_2) $(HANDOFF_1_2)/MANIFEST.txt --previous $(HANDOFF_PREVIOUS) --previous-name "release 1.1"
+	grep -E ' (same|changed|new) +rast_top/' $(HANDOFF_1_2)/MANIFEST.txt
 
 # top timing of a saved stage at both corners
 top-timing:

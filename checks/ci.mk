@@ -179,8 +179,8 @@ flat-timing:
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 SIGNOFF_SIDE_JOBS ?= 5
 SIGNOFF_LEVELS = rast_slice rast_slice_1g50 rast_top_mend rast_top_1g50_mend rast_top_compact_mend
-signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff grade-slice grade-top grade-handoff \
-	compact-top compact-handoff mend-all mend-handoff
+signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout eco-views eco-synth handoff-1.2 grade-slice grade-top \
+	grade-handoff compact-top compact-handoff mend-all handoff
 	status=0; mkdir -p $(SIGNOFF_LOGS); \
 	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice.log 2>&1 & slice=$$!; \
 	signoff run signoff/rast_slice_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice_1g50.log 2>&1 & grade=$$!; \

@@ -101,12 +101,13 @@ compact-correlation: compact-source
 	  CORR_TOP_ODB=$(COMPACT_BUILD)/mend/final/rast_top.odb CORR_TOP_SPEF=$(COMPACT_BUILD)/mend/final/rast_top.spef \
 	  CORR_TOP_SDC=constraints/rast_top_compact.func.sdc CORR_TOP_OUT=$(COMPACT_CORRELATION)/top
 
-# hand-off set of the derivative, its top alone (the slice is release 1.2's), named as in release 1.2's set so that
-# the manifest marks each file as the same as release 1.2's or changed; its SDCs stand under release 1.2's names
-COMPACT_HANDOFF = $(BUILD)/handoff_$(COMPACT_NAME)
+# release 1.4's hand-off set of the derivative, its top alone (the slice is release 1.2's), named as in release 1.2's
+# set so that the manifest marks each file as the same as release 1.2's or changed; its SDCs stand under release 1.2's
+# names. Release 1.5's derivative set, which `make handoff` gathers, is marked against it.
+COMPACT_HANDOFF = $(BUILD)/handoff_release_1.4
 COMPACT_TOP = $(COMPACT_BUILD)/top
 .PHONY: compact-handoff
-compact-handoff: handoff
+compact-handoff: handoff-1.2
 	rm -rf $(COMPACT_HANDOFF)
 	mkdir -p $(COMPACT_HANDOFF)/rast_top
 	cp $(COMPACT_TOP)/final/rast_top.gds $(COMPACT_TOP)/views/rast_top.lef $(foreach corner,SS TT FF,$(COMPACT_TOP)/views/rast_top_$(corner).lib) \
@@ -114,7 +115,7 @@ compact-handoff: handoff
 	cp constraints/rast_top_$(COMPACT_NAME).func.sdc $(COMPACT_HANDOFF)/rast_top/rast_top.func.sdc
 	cp constraints/rast_top_$(COMPACT_NAME).shift.sdc $(COMPACT_HANDOFF)/rast_top/rast_top.shift.sdc
 	python3 flow/common/pin_table.py $(COMPACT_HANDOFF)/rast_top/rast_top.lef > $(COMPACT_HANDOFF)/rast_top/rast_top.pins.txt
-	python3 flow/common/manifest.py $(COMPACT_HANDOFF) $(COMPACT_HANDOFF)/MANIFEST.txt --previous $(HANDOFF) --previous-name "release 1.2"
+	python3 flow/common/manifest.py $(COMPACT_HANDOFF) $(COMPACT_HANDOFF)/MANIFEST.txt --previous $(HANDOFF_1_2) --previous-name "release 1.2"
 	grep -E ' (same|changed|new) +rast_' $(COMPACT_HANDOFF)/MANIFEST.txt
 
 # the derivative's layout in CI, judged as the grade's top is, and its function on the derivative's sources

@@ -74,12 +74,12 @@ Changes in release 1.5
 
 Release 1.5 holds a register read's data through a core reset, in metal alone on each product's routed top: release 1.2's top, the grade's top and the derivative's top. In releases 1.0 to 1.4 a core reset that reaches the register block just after it acknowledges a read starts the access again in every reset cycle and reloads the read data, which the AHB slave may be capturing for an OKAY response, so the read can return the register's value in reset or a word that the register never held (Barmouth-RAST interface, Resets). Release 1.5 starts no access while the core is in reset. For an integrator:
 
-* Not changed: the pins, their layers and positions, the outline, the supplies and their straps (M7 to M9 were not touched), the clocks, resets, scan chains and budgets, and the slices. Each top's LEF, pin summary and SDCs equal those of the release that it changes byte for byte (``make mend-handoff``, whose manifests mark each file as the same or changed).
+* Not changed: the pins, their layers and positions, the outline, the supplies and their straps (M7 to M9 were not touched), the clocks, resets, scan chains and budgets, and the slices. Each top's LEF, pin summary and SDCs equal those of the release that it changes byte for byte (``make handoff``, whose manifests mark each file as the same or changed).
 * Regenerated: each top's GDS, netlist, SPEF and its Liberty models at SS, TT and FF.
 * The change: one spare AND2 gates the enable of the read data's clock gate (``u_back.u_regs.u_read_gate``) with the core reset, ``spare_2_and2_0`` in release 1.2's top, ``spare_1_and2_0`` in the grade's and ``spare_0_and2_0`` in the derivative's. Four nets were routed again in each top, on M2 and M3, except that the register block's core reset branch, which takes the spare's second input in release 1.2's and the grade's tops, was routed again on M2 to M6. No cell was added, removed, moved or resized (Release 1.5 change plan, ``mend/plan.rst``).
 * Spare cells left: in release 1.2's top ``spare_1`` keeps 12 of its 15 cells and ``spare_2`` 14; in the grade's top ``spare_1`` and in the derivative's top ``spare_0`` keep 14. Every other group is unused.
 * Timing: sign-off reads each top's worst setup and hold as before the change (+4.1 and +4.0 ps, the grade's +9.4 and +5.5 ps, the derivative's +13.3 and +8.3 ps), and the read gate's enable from the core reset at +30.3 ps at SS in release 1.2's top (run 049, sign-off with ``--record``). The power at SS on the workload is unchanged.
-* Hand-off: ``make mend-handoff`` gathers the three tops into ``build/handoff_mend``, ``build/handoff_mend_1g50`` and ``build/handoff_mend_compact``, with manifests against the sets of releases 1.2, 1.3 and 1.4. The slices are those of releases 1.2 and 1.3.
+* Hand-off: ``make handoff`` gathers the three tops into ``build/handoff``, ``build/handoff_1g50`` and ``build/handoff_compact``, with manifests against the sets of releases 1.2, 1.3 and 1.4, which ``make handoff-1.2``, ``make grade-handoff`` and ``make compact-handoff`` gather into ``build/handoff_release_1.2``, ``build/handoff_release_1.3`` and ``build/handoff_release_1.4``. The slices are those of releases 1.2 and 1.3.
 
 The 1.50 GHz grade (release 1.3)
 --------------------------------

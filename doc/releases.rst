@@ -766,9 +766,9 @@ A release is its commit, and nothing built is committed. It is rebuilt in a clea
                     # their views, the register file reports, the hand-off sets, the sign-off command with --release
                     # on both slices and release 1.5's three tops, then the own checks of every product and both
                     # digest lists
-   make handoff     # only the hand-off set, from what the build holds (building what is missing)
+   make handoff     # only release 1.5's hand-off sets, from what the build holds (building what is missing)
 
-``make handoff`` writes the following for each level into ``build/handoff/rast_top`` (release 1.2's ECO top) and ``build/handoff/rast_slice``: the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift``, a pin summary, and for the slice the register file port report at SS and FF. ``build/handoff/MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from. Release 1.1's set is gathered beside it into ``build/handoff_release_1.1``, and the manifest marks each file of release 1.2 as the same as there or changed. ``make grade-handoff`` gathers the grade's set in the same form into ``build/handoff_1g50``, and ``make compact-handoff`` the derivative's top into ``build/handoff_compact``, each with a manifest that marks each file as the same as release 1.2's or changed.
+``make handoff`` writes release 1.5's sets: ``build/handoff/rast_top`` (release 1.5's top at 1.45 GHz) and ``build/handoff/rast_slice`` (release 1.2's slice), ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice`` (the grade's), and ``build/handoff_compact/rast_top`` (the derivative's top, whose slice is ``build/handoff/rast_slice``). Each level's folder holds the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift`` under release 1.2's names, a pin summary, and for the slice the register file port report at SS and FF. Each set's ``MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from, and marks it as the same as in the set of the release that it changes or changed. Those earlier sets are gathered beside them: ``make handoff-1.2`` into ``build/handoff_release_1.2`` with release 1.1's set in ``build/handoff_release_1.1``, ``make grade-handoff`` into ``build/handoff_release_1.3`` and ``make compact-handoff`` into ``build/handoff_release_1.4``, each marked against release 1.2's (1.2's against 1.1's).
 
 Run 048, release 1.4's, took 196.3 minutes on this machine's 15 cores, with the ECO top's and the derivative's sign-off side by side after the first two tops' (``runs/048_release.rst``). Run 045 took 158.5 minutes, with an empty ``build/`` and layouts at 8 threads. The two slices' and then two tops' sign-off runs went side by side at 5 threads each, and the ECO top's alone at 8, because three top sign-offs side by side ran out of the machine's 47 GB in run 043. The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
 
@@ -791,11 +791,11 @@ Besides ``make test`` and ``make signoff``::
    make compact-source     # the derivative's sources in build/compact/src; compact-diff checks them
    make compact-top        # the derivative's top to GDS and views, on release 1.2's slice
    make compact-checks     # the derivative's own checks; compact-unit, compact-correlation
-   make handoff            # release 1.2's hand-off set; grade-handoff and compact-handoff the others'
+   make handoff-1.2        # release 1.2's hand-off set; grade-handoff and compact-handoff those of releases 1.3 and 1.4
    make mend-source        # release 1.5's patched sources in build/mend; mend-diff checks them
    make mend-layout        # release 1.5's metal-only change of release 1.2's top; grade-mend-layout, compact-mend-layout
    make mend-checks-all    # the own checks of release 1.5's three tops; mend-timing, the flow's timing of one
-   make mend-handoff       # release 1.5's three hand-off sets, with manifests against releases 1.2, 1.3 and 1.4
+   make handoff            # release 1.5's three hand-off sets, with manifests against releases 1.2, 1.3 and 1.4
    make depth-latency-proof  # the coarse depth update bound of 26 cycles, proved on the RTL's depth store
 
 Repository layout

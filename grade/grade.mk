@@ -93,13 +93,14 @@ grade-flat-timing:
 
 grade-checks: grade-floorplan-check grade-route-drc grade-equiv grade-scan-shift grade-xstate grade-flat-timing dropin-check
 
-# hand-off set of the grade, one folder a level, with the files named as in release 1.2's set so that the manifest
-# marks each as the same as release 1.2's or changed; the grade's functional SDCs stand under release 1.2's names
-GRADE_HANDOFF = $(BUILD)/handoff_$(GRADE_NAME)
+# release 1.3's hand-off set of the grade, one folder a level, with the files named as in release 1.2's set so that
+# the manifest marks each as the same as release 1.2's or changed; the grade's functional SDCs stand under release
+# 1.2's names. Release 1.5's grade set, which `make handoff` gathers, is marked against it.
+GRADE_HANDOFF = $(BUILD)/handoff_release_1.3
 GRADE_SLICE = $(GRADE_BUILD)/slice
 GRADE_TOP = $(GRADE_BUILD)/top
 .PHONY: grade-handoff
-grade-handoff: handoff
+grade-handoff: handoff-1.2
 	rm -rf $(GRADE_HANDOFF)
 	mkdir -p $(GRADE_HANDOFF)/rast_slice $(GRADE_HANDOFF)/rast_top
 	cp $(GRADE_SLICE)/final/rast_slice.gds $(GRADE_SLICE)/views/rast_slice.lef $(foreach corner,SS TT FF,$(GRADE_SLICE)/views/rast_slice_$(corner).lib) \
@@ -111,7 +112,7 @@ grade-handoff: handoff
 	cp constraints/rast_top_$(GRADE_NAME).func.sdc $(GRADE_HANDOFF)/rast_top/rast_top.func.sdc
 	python3 flow/common/pin_table.py $(GRADE_HANDOFF)/rast_slice/rast_slice.lef > $(GRADE_HANDOFF)/rast_slice/rast_slice.pins.txt
 	python3 flow/common/pin_table.py $(GRADE_HANDOFF)/rast_top/rast_top.lef > $(GRADE_HANDOFF)/rast_top/rast_top.pins.txt
-	python3 flow/common/manifest.py $(GRADE_HANDOFF) $(GRADE_HANDOFF)/MANIFEST.txt --previous $(HANDOFF) --previous-name "release 1.2"
+	python3 flow/common/manifest.py $(GRADE_HANDOFF) $(GRADE_HANDOFF)/MANIFEST.txt --previous $(HANDOFF_1_2) --previous-name "release 1.2"
 	grep -E ' (same|changed|new) +rast_' $(GRADE_HANDOFF)/MANIFEST.txt
 
 # the flow's timing of the grade's final slice and release 1.5's top against sign-off's, endpoint by endpoint; the flow's session reads

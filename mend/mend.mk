@@ -200,14 +200,16 @@ mend-equiv-one:
 	EQUIV_SYNTH_NETLIST=$(MEND_SYNTH)/rast_top.v EQUIV_OPTIONS='cloned_gates=allow settle_on=two_clocks' \
 	$(call equivalence,$(MEND_DIR)/equiv,$(MEND_FINAL)/rast_top.v)
 
-# hand-off sets of release 1.5, one a product, each with the top alone beside the set it changes, so that the
-# manifest marks each file as the same as that set's or changed; the slices are those of releases 1.2 and 1.3
-MEND_HANDOFF = $(BUILD)/handoff_mend
+# hand-off sets of release 1.5, the delivered set of each product: the changed top, beside the slice of the release
+# that it changes (the derivative's is release 1.2's, in build/handoff/rast_slice), with a manifest that marks each
+# file as the same as in that release's set or changed
+HANDOFF = $(BUILD)/handoff
 MEND_GRADE_BUILD = $(GRADE_BUILD)/mend
 MEND_COMPACT_BUILD = $(COMPACT_BUILD)/mend
 define mend_handoff
 	rm -rf $(1)
 	mkdir -p $(1)/rast_top
+	$(if $(7),cp -r $(5)/rast_slice $(1)/rast_slice)
 	cp $(2)/final/rast_top.gds $(2)/views/rast_top.lef $(foreach corner,SS TT FF,$(2)/views/rast_top_$(corner).lib) \
 	  $(2)/final/rast_top.v $(2)/final/rast_top.spef $(1)/rast_top/
 	cp constraints/rast_top$(3).func.sdc $(1)/rast_top/rast_top.func.sdc
@@ -216,11 +218,11 @@ define mend_handoff
 	python3 flow/common/manifest.py $(1) $(1)/MANIFEST.txt --previous $(5) --previous-name "$(6)"
 	grep -E ' (same|changed|new) +rast_' $(1)/MANIFEST.txt
 endef
-.PHONY: mend-handoff
-mend-handoff: handoff grade-handoff compact-handoff mend-all
-	$(call mend_handoff,$(MEND_HANDOFF),$(MEND_ROOT),,,$(HANDOFF),release 1.2)
-	$(call mend_handoff,$(MEND_HANDOFF)_$(GRADE_NAME),$(MEND_GRADE_BUILD),_$(GRADE_NAME),,$(GRADE_HANDOFF),release 1.3)
-	$(call mend_handoff,$(MEND_HANDOFF)_$(COMPACT_NAME),$(MEND_COMPACT_BUILD),_$(COMPACT_NAME),_$(COMPACT_NAME),$(COMPACT_HANDOFF),release 1.4)
+.PHONY: handoff
+handoff: handoff-1.2 grade-handoff compact-handoff mend-all
+	$(call mend_handoff,$(HANDOFF),$(MEND_ROOT),,,$(HANDOFF_1_2),release 1.2,slice)
+	$(call mend_handoff,$(HANDOFF)_$(GRADE_NAME),$(MEND_GRADE_BUILD),_$(GRADE_NAME),,$(GRADE_HANDOFF),release 1.3,slice)
+	$(call mend_handoff,$(HANDOFF)_$(COMPACT_NAME),$(MEND_COMPACT_BUILD),_$(COMPACT_NAME),_$(COMPACT_NAME),$(COMPACT_HANDOFF),release 1.4,)
 
 # the changed corner of each top, with the change's nets highlighted
 MEND_IMAGE_NETS = mend_read_enable

@@ -66,6 +66,6 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
     make grade-top          # the 1.50 GHz grade, in build/1g50; grade-checks
     make compact-top        # the derivative's top, in build/compact; compact-checks, compact-unit
     make mend-layout        # release 1.5's change of release 1.2's top; grade- and compact-mend-layout, mend-checks-all
-    make handoff            # release 1.2's hand-off set; grade-handoff, compact-handoff, mend-handoff
+    make handoff            # release 1.5's three hand-off sets; handoff-1.2, grade-handoff, compact-handoff the earlier ones
 
 The CI entry point `.ci/run` installs what it uses and calls `make test`. Every target, the releases, their rebuild and the hand-off sets are described in Barmouth-RAST releases (`doc/releases.rst`), and what a chip integrator needs is in the Integration notes (`doc/integration.rst`).

@@ -6,7 +6,7 @@ Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um,
 Hand-off set
 ------------
 
-``make handoff`` gathers the set from the build into ``build/handoff/rast_top`` and ``build/handoff/rast_slice``, and writes ``build/handoff/MANIFEST.txt`` with each file's size, SHA-256 and the commit that it was built from, marked clean or with uncommitted changes. The top's files are those of release 1.2, the metal-only change of release 1.1's top (``build/eco/final`` and ``build/eco/views``). Release 1.1's own set is gathered beside it into ``build/handoff_release_1.1``, and the manifest of release 1.2 marks each file as ``same`` as the file of that name there or ``changed``. ``make signoff`` builds both before the sign-off runs. Nothing of the set is committed; it is rebuilt from the sources.
+``make handoff-1.2`` gathers release 1.2's set from the build into ``build/handoff_release_1.2/rast_top`` and ``build/handoff_release_1.2/rast_slice``, and writes ``build/handoff_release_1.2/MANIFEST.txt`` with each file's size, SHA-256 and the commit that it was built from, marked clean or with uncommitted changes. The top's files are those of release 1.2, the metal-only change of release 1.1's top (``build/eco/final`` and ``build/eco/views``). Release 1.1's own set is gathered beside it into ``build/handoff_release_1.1``, and the manifest of release 1.2 marks each file as ``same`` as the file of that name there or ``changed``. ``make handoff`` gathers release 1.5's sets (Changes in release 1.5). ``make signoff`` builds both before the sign-off runs. Nothing of the set is committed; it is rebuilt from the sources.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ Release 1.5 holds a register read's data through a core reset, in metal alone on
 The 1.50 GHz grade (release 1.3)
 --------------------------------
 
-Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: the same function, footprint, pins and supplies, with ``clk`` at 1.50 GHz (666.667 ps). Release 1.2 stays the product at 1.45 GHz, and its set is unchanged. ``make grade-handoff`` gathers the grade's set into ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice``, with the same file names as release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The grade's functional SDCs are ``constraints/rast_top_1g50.func.sdc`` and ``constraints/rast_slice_1g50.func.sdc``, and stand in the set as ``rast_top.func.sdc`` and ``rast_slice.func.sdc``. The shift SDCs are release 1.2's.
+Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: the same function, footprint, pins and supplies, with ``clk`` at 1.50 GHz (666.667 ps). Release 1.2 stays the product at 1.45 GHz, and its set is unchanged. ``make grade-handoff`` gathers the grade's set into ``build/handoff_release_1.3/rast_top`` and ``build/handoff_release_1.3/rast_slice``, with the same file names as release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The grade's functional SDCs are ``constraints/rast_top_1g50.func.sdc`` and ``constraints/rast_slice_1g50.func.sdc``, and stand in the set as ``rast_top.func.sdc`` and ``rast_slice.func.sdc``. The shift SDCs are release 1.2's.
 
 * The same as release 1.2: the outline, every signal pin's layer and rectangle, the supply pins, the M8 and M9 straps and the bump feed points (``make dropin-check`` compares the abstract LEFs without obstructions, the M8 and M9 special wiring and the feed points exactly), the resets, the clear sequence, the scan chains and the AHB-Lite timing. Both abstract LEFs, both pin summaries and both shift SDCs equal release 1.2's byte for byte (the manifests of runs 043 and 045).
 * Belonging to the grade alone: every GDS, netlist, SPEF and Liberty model of both levels, the register file port report and the functional SDCs. The grade's Liberty models carry the grade's slices and must not be mixed with release 1.2's. The grade's SPEFs are extracted by OpenROAD, as sign-off extracts, and release 1.2's by the router.
@@ -94,7 +94,7 @@ Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: th
 The compact derivative (release 1.4)
 ------------------------------------
 
-Release 1.4 (commit 668c8af, run 048) adds the compact derivative. The compact derivative ``rast_top_compact`` is release 1.2's block for a slot of at most 180,000 um^2: the same function (release 1.2's patched RTL with each queue memory on two fakeram_256x64 macros and every memory clock gated), the same clocks, ports, modes and port budgets, release 1.2's slice, and a shorter outline of its own (Barmouth-RAST specification, Compact derivative). It is not a drop-in replacement for release 1.2. ``make compact-handoff`` gathers its top into ``build/handoff_compact/rast_top``, with the file names of release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The slice's files are release 1.2's own (``build/handoff/rast_slice``). The derivative's SDCs are ``constraints/rast_top_compact.func.sdc`` and ``constraints/rast_top_compact.shift.sdc``, release 1.2's with the memory derates on the derivative's macros, and stand in the set as ``rast_top.func.sdc`` and ``rast_top.shift.sdc``.
+Release 1.4 (commit 668c8af, run 048) adds the compact derivative. The compact derivative ``rast_top_compact`` is release 1.2's block for a slot of at most 180,000 um^2: the same function (release 1.2's patched RTL with each queue memory on two fakeram_256x64 macros and every memory clock gated), the same clocks, ports, modes and port budgets, release 1.2's slice, and a shorter outline of its own (Barmouth-RAST specification, Compact derivative). It is not a drop-in replacement for release 1.2. ``make compact-handoff`` gathers its top into ``build/handoff_release_1.4/rast_top``, with the file names of release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The slice's files are release 1.2's own (``build/handoff_release_1.2/rast_slice``). The derivative's SDCs are ``constraints/rast_top_compact.func.sdc`` and ``constraints/rast_top_compact.shift.sdc``, release 1.2's with the memory derates on the derivative's macros, and stand in the set as ``rast_top.func.sdc`` and ``rast_top.shift.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +104,13 @@ Release 1.4 (commit 668c8af, run 048) adds the compact derivative. The compact d
      - 1.50 GHz grade (release 1.3)
      - Compact derivative (release 1.4)
    * - ``rast_slice`` GDS, LEF, Liberty, netlist, SPEF, port report
-     - ``build/handoff/rast_slice``
-     - ``build/handoff_1g50/rast_slice``
+     - ``build/handoff_release_1.2/rast_slice``
+     - ``build/handoff_release_1.3/rast_slice``
      - release 1.2's
    * - ``rast_top`` GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs, pin summary
-     - ``build/handoff/rast_top``
-     - ``build/handoff_1g50/rast_top``
-     - ``build/handoff_compact/rast_top``
+     - ``build/handoff_release_1.2/rast_top``
+     - ``build/handoff_release_1.3/rast_top``
+     - ``build/handoff_release_1.4/rast_top``
    * - outline
      - 573.696 x 358.56 um
      - release 1.2's

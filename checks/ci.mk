@@ -174,8 +174,9 @@ flat-timing:
 # whole sign-off with the release bars of the levels that release 1.5 ships (both slices and the three changed
 # tops), the own checks and both earlier releases' digests. The starts of the changes are signed off at their own
 # releases and checked here by their digests and own checks. The two slices are signed off side by side, then the
-# tops, each after its slice, whose report it reads; every step runs, and the target fails if any of them did.
-# Three top sign-offs side by side ran out of the machine's 47 GB in run 043, so the tops run two at a time.
+# tops one at a time, each after its slice, whose report it reads; every step runs, and the target fails if any of
+# them did. A top sign-off's own process holds about 11 GB beside its jobs: three side by side ran out of the
+# machine's 47 GB in run 043, and two side by side in run 050, so the tops run alone.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 SIGNOFF_SIDE_JOBS ?= 5
 SIGNOFF_LEVELS = rast_slice rast_slice_1g50 rast_top_mend rast_top_1g50_mend rast_top_compact_mend
@@ -185,10 +186,9 @@ signoff: slice-final slice-views slice-prf-ports top-final top-views eco-layout 
 	signoff run signoff/rast_slice.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice.log 2>&1 & slice=$$!; \
 	signoff run signoff/rast_slice_1g50.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_slice_1g50.log 2>&1 & grade=$$!; \
 	wait $$slice || status=1; wait $$grade || status=1; \
-	signoff run signoff/rast_top_mend.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_mend.log 2>&1 & top=$$!; \
-	signoff run signoff/rast_top_1g50_mend.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_1g50_mend.log 2>&1 & gradetop=$$!; \
-	wait $$top || status=1; wait $$gradetop || status=1; \
-	signoff run signoff/rast_top_compact_mend.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/rast_top_compact_mend.log 2>&1 || status=1; \
+	for level in rast_top_mend rast_top_1g50_mend rast_top_compact_mend; do \
+	  signoff run signoff/$$level.toml --release -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	done; \
 	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	for check in floorplan-check-slice floorplan-check-top sources-check-top route-drc-slice route-drc-top slice-equiv equiv-check-top xstate slice-scan-shift top-scan-shift flat-timing \
 	  eco-cone eco-floorplan-check route-drc-eco eco-equiv-check eco-xstate eco-scan-shift eco-flat-timing eco-timing release-1.2-check \

@@ -3,12 +3,14 @@
 usage: python3 runs/excerpt.py LOG CLONE HEADER > runs/signoff/release_COMMIT.txt
 
 LOG is the run's whole output, ending in a line 'EXIT <status>'; CLONE is the clone's root, whose build/ the run filled.
-The excerpt keeps, in the log's order: the flow's timing of each final layout, every line of the six sign-off runs (release
-1.2's slice, release 1.1's top and release 1.2's ECO top, the 1.50 GHz grade's slice and top, and the compact derivative's
-top: checks, notes, figures, verdict), the drop of each net from their sign-off reports, the clock arrival items of the four
-tops' sign-off reports (the reference of every port budget, at each corner), the own checks' result lines with both digest comparisons, the grade's and
-the derivative's correlation tables, the hand-off manifests' headers and top lines and the pin summary of each level. The clone's paths are written as build/. Anything
-that cannot be found stops the script, so an excerpt is never partial.
+The excerpt keeps, in the log's order: the flow's timing of each final layout that the flow laid out whole, every line of
+the five sign-off runs (release 1.2's slice, the 1.50 GHz grade's slice, and release 1.5's three tops: the metal-only
+changes of release 1.2's top, the grade's top and the compact derivative's top; checks, notes, figures, verdict), the drop
+of each net from their sign-off reports, the clock arrival items of the three tops' sign-off reports (the reference of
+every port budget, at each corner), the own checks' result lines with both digest comparisons, the grade's and the
+derivative's correlation tables, release 1.5's hand-off manifests' headers and top lines and the pin summary of each
+level. The clone's paths are written as build/. Anything that cannot be found stops the script, so an excerpt is never
+partial.
 """
 import json
 import os
@@ -43,28 +45,30 @@ for level in ("slice", "top", "1g50/slice", "1g50/top", "compact/top"):
 
 # every sign-off run, whole
 starts = [i for i, line in enumerate(lines)
-          if re.match(r"signoff \S+: rast_(slice|top|top_eco|slice_1g50|top_1g50|top_compact) ", line)]
-if len(starts) != 6:
-    fail(f"{len(starts)} sign-off runs in the log, 6 expected")
-for start in starts:
-    end = next((i for i in range(start, len(lines)) if re.match(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)", lines[i])), None)
+          if re.match(r"signoff \S+: rast_(slice|slice_1g50|top_mend|top_1g50_mend|top_compact_mend) ", line)]
+if len(starts) != 5:
+    fail(f"{len(starts)} sign-off runs in the log, 5 expected")
+for start, stop in zip(starts, starts[1:] + [len(lines)]):
+    end = next((i for i in range(start, stop) if re.match(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)", lines[i])), None)
     if end is None:
-        fail(f"no verdict after line {start + 1}")
+        fail(f"no verdict after line {start + 1} before the next sign-off run")
     out += [clean(line) for line in lines[start:end + 1]] + [""]
 
 # items that the log does not print: each level's drop per net, and the top's clock arrival at each corner
 def items(level, check, pattern, count):
     report = os.path.join(build, "signoff", level, "report.json")
+    if not os.path.isfile(report):
+        fail(f"no sign-off report {report}")
     found = [item for item in json.load(open(report))["checks"][check]["items"] if re.fullmatch(pattern, item["name"])]
     if len(found) != count:
         fail(f"{len(found)} items {pattern} of check {check} in {report}, {count} expected")
     return [f"{item['status']:5} {item['name']}: {item['text']}" for item in found]
 
 
-for level in ("rast_slice", "rast_top", "rast_top_eco", "rast_slice_1g50", "rast_top_1g50", "rast_top_compact"):
+for level in ("rast_slice", "rast_slice_1g50", "rast_top_mend", "rast_top_1g50_mend", "rast_top_compact_mend"):
     out.append(f"# the {level} sign-off report, check ir: the static drop of each net")
     out += items(level, "ir", r"drop/(VDD|VSS)", 2) + [""]
-for level in ("rast_top", "rast_top_eco", "rast_top_1g50", "rast_top_compact"):
+for level in ("rast_top_mend", "rast_top_1g50_mend", "rast_top_compact_mend"):
     out.append(f"# the {level} sign-off report, check clocks: port registers against the mean clock arrival, mode func")
     out += items(level, "clocks", r"port_skew/func/(SS|TT|FF)/(clk|hclk)", 6) + [""]
 
@@ -109,7 +113,7 @@ for product, level, which, count in (("grade", "slice", 0, 1), ("grade", "top", 
     out.append(f"# the {product}'s correlation of the {level}, session 'order': the flow's slack less sign-off's (ps)")
     out += [clean(line) for line in lines[head:flow] if line] + [clean(line) for line in lines[order:end + 1]] + [""]
 
-# hand-off sets
+# release 1.5's hand-off sets
 for folder in ("handoff", "handoff_1g50", "handoff_compact"):
     manifest = os.path.join(build, folder, "MANIFEST.txt")
     out.append(f"# build/{folder}/MANIFEST.txt, its header and the top's files")

@@ -450,3 +450,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - as the start of each: 0 cells added, removed, moved or resized; 4 nets rerouted
      - as the start of each
      - ``049_release_1.5.rst``
+   * - 050
+     - both slices and release 1.5's three tops
+     - eeeb302
+     - ``make signoff`` from a clean clone, exit 2 after 265.8 minutes: the 1.45 GHz top's sign-off was ended by the kernel's out-of-memory killer beside the grade's; both slices, the grade's and the derivative's tops SIGNOFF PASS with ``--release``, every own check passing, both digest lists equal; run 050b signed off the 1.45 GHz top again in the same clone
+     - as run 049
+     - 0
+     - as run 049
+     -
+     - 0
+     - as run 049
+     - as run 049
+     - ``050_release.rst``

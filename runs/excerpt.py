@@ -32,7 +32,7 @@ def fail(message):
 
 if not lines or not re.fullmatch(r"EXIT \d+", lines[-1]):
     fail(f"{log_path} does not end in 'EXIT <status>'")
-out = [f"# {header}", "# written by runs/excerpt.py from the run's log, both levels' sign-off reports and its hand-off set", ""]
+out = [f"# {header}", "# written by runs/excerpt.py from the run's log, its sign-off reports and its hand-off sets", ""]
 
 # the flow's own timing of each final layout, as the build printed it
 for level in ("slice", "top", "1g50/slice", "1g50/top", "compact/top"):

@@ -6,7 +6,7 @@ A release of Barmouth-RAST is one commit of this repository, signed off by ``mak
 Release 1.5: the read data held through a core reset
 ----------------------------------------------------
 
-Release 1.5 mends a fault that every earlier release carries: a core reset that reaches the register block just after it acknowledges a read starts the access again in every reset cycle, and the read data that the AHB slave may be capturing for an OKAY response reloads with the register's value in reset (run record 049, ``runs/049_release_1.5.rst``). ``access_start`` is now qualified with the core reset, as a patch on the copies of releases 1.2 and 1.4 (``mend/release_1.5.patch``, with the bench's new reads under a core reset), and each product's routed top takes the change on one spare AND2 (Release 1.5 change plan, ``mend/plan.rst``). The slices do not change. The figures below are those of run 049, sign-off with ``--record`` in this repository's build of commit b1cdd9b. Release 1.5 is not declared: ``make signoff`` in a clean clone, which signs off both slices and the three changed tops with ``--release``, has not been run.
+Release 1.5 holds a register read's data through a core reset in all three products (Barmouth-RAST interface, Resets). ``access_start`` is qualified with the core reset, as a patch on the copies of releases 1.2 and 1.4 (``mend/release_1.5.patch``, with the bench's reads under a core reset, which fail on release 1.2's RTL), and each product's routed top takes the change on one spare AND2 (Release 1.5 change plan, ``mend/plan.rst``). The slices do not change. The figures below are run 049's, sign-off with ``--record`` in this repository's build of commit b1cdd9b, and run 050 read the same with ``--release`` on the grade's and the derivative's tops, as run 050b did on the 1.45 GHz top in the same clone. Release 1.5 is not declared: run 050, ``make signoff`` in a clean clone of eeeb302, failed when the kernel's out-of-memory killer ended the 1.45 GHz top's sign-off (run record 050, ``runs/050_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -708,12 +708,12 @@ Nothing is listed in ``signoff/pending``. These limits stand and are written dow
 Release 1.5
 ~~~~~~~~~~~
 
-- Release 1.5 is not declared. Its three tops passed sign-off with ``--record`` in this repository's build (run 049), not with ``--release``, and ``make signoff`` has not been run on it in a clean clone. ``runs/excerpt.py`` has not been run on a ``make signoff`` log with release 1.5's levels.
+- Release 1.5 is not declared. Run 050, ``make signoff`` in a clean clone of eeeb302, failed: the kernel's out-of-memory killer ended the 1.45 GHz top's sign-off while the grade's ran beside it. Every level passed with ``--release`` in that clone, the 1.45 GHz top in run 050b, a sign-off run of its own. ``make signoff`` now signs off the tops one at a time (ae56de4), which no whole run has yet exercised. ``runs/excerpt.py`` has been run only on a log assembled from run 050 and its second sign-off of the 1.45 GHz top.
 - In release 1.2's and the grade's tops the register block's core reset branch was routed again on M2 to M6, so their frozen layers start at V6, not at V3 as in release 1.2's change. Sign-off's slack check passes on both tops and none of the ten worst paths of either top moved in the flow's report, but the branch's other loads were not compared one by one.
 - The slave still loads its address fields during ``hresetn`` if the bus presents a transfer then, which AHB-Lite does not allow (Release 1.5 change plan). No test drives a transfer during ``hresetn``.
 - The reads under a core reset sample 6 ``clk`` edges at 24 ``hclk`` phases in zero-delay simulation. They show the returned value, not the metastability that a capture edge close to a changing bit could cause on silicon.
 - CI runs release 1.5's function check (bench, mutants and coverage on the patched copy) in place of release 1.2's.
-- CI of f50781b passed in 3,726 s (62.1 minutes), its first 24 minutes beside a top sign-off (run record 049). It was not timed alone, and it may not run under 60 minutes alone.
+- CI runs over 60 minutes. CI of f50781b passed in 3,726 s (62.1 minutes), its first 24 minutes beside a top sign-off (run record 049), and the landing CI of 907245a, which runs the same targets, in 3,862 s. It was not timed alone here.
 - A faulty netlist in the change's equivalence check ends as no answer (exit 2), not as a named difference (run record 049).
 
 The compact derivative
@@ -770,7 +770,7 @@ A release is its commit, and nothing built is committed. It is rebuilt in a clea
 
 ``make handoff`` writes release 1.5's sets: ``build/handoff/rast_top`` (release 1.5's top at 1.45 GHz) and ``build/handoff/rast_slice`` (release 1.2's slice), ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice`` (the grade's), and ``build/handoff_compact/rast_top`` (the derivative's top, whose slice is ``build/handoff/rast_slice``). Each level's folder holds the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift`` under release 1.2's names, a pin summary, and for the slice the register file port report at SS and FF. Each set's ``MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from, and marks it as the same as in the set of the release that it changes or changed. Those earlier sets are gathered beside them: ``make handoff-1.2`` into ``build/handoff_release_1.2`` with release 1.1's set in ``build/handoff_release_1.1``, ``make grade-handoff`` into ``build/handoff_release_1.3`` and ``make compact-handoff`` into ``build/handoff_release_1.4``, each marked against release 1.2's (1.2's against 1.1's).
 
-Run 048, release 1.4's, took 196.3 minutes on this machine's 15 cores, with the ECO top's and the derivative's sign-off side by side after the first two tops' (``runs/048_release.rst``). Run 045 took 158.5 minutes, with an empty ``build/`` and layouts at 8 threads. The two slices' and then two tops' sign-off runs went side by side at 5 threads each, and the ECO top's alone at 8, because three top sign-offs side by side ran out of the machine's 47 GB in run 043. The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
+``make signoff`` signs off the two slices side by side and then the three tops one at a time, each at 5 jobs: a top sign-off's own process holds about 11 GB beside its jobs, and three tops side by side ran out of the machine's 47 GB in run 043, two in run 050. In run 050 the builds of every level took 35 minutes and the two slices' sign-off side by side 22 minutes; a top's sign-off took 58 minutes alone (the derivative's) and 85 minutes beside another (the grade's). Run 048, release 1.4's, took 196.3 minutes with two tops side by side (``runs/048_release.rst``). The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
 
 Make targets
 ~~~~~~~~~~~~

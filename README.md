@@ -29,13 +29,13 @@ Release 1.2's figures come from run 040, the grade's from run 045 and the deriva
 
 ## Status
 
-**Release 1.5 is not declared.** It mends a fault of every earlier release: a core reset that reaches the register block just after it acknowledges a read reloads the read data that the AHB slave may be capturing for an OKAY response. The change is a patch on the copies of releases 1.2 and 1.4 (`mend/release_1.5.patch`, with the bench's reads under a core reset, which fail on release 1.2's RTL) and a metal-only change of each of the three routed tops on one spare AND2 (`mend/plan.rst`). In run 049 (`runs/049_release_1.5.rst`, excerpt `runs/signoff/mend_049.txt`) the three changed tops passed sign-off with `--record` in this repository's build of commit b1cdd9b, beside both slices' SIGNOFF PASS with `--release`; `make signoff` in a clean clone has not been run on it.
+**Release 1.5 is not declared.** It holds a register read's data through a core reset in all three products, as a patch on the copies of releases 1.2 and 1.4 (`mend/release_1.5.patch`) and a metal-only change of each routed top on one spare AND2 (Integration notes, Changes in release 1.5). Run 050 (`runs/050_release.rst`, excerpt `runs/signoff/release_050.txt`), `make signoff` in a clean clone of eeeb302, failed: the kernel's out-of-memory killer ended the 1.45 GHz top's sign-off while it ran beside the grade's. Both slices, the grade's top and the derivative's top passed sign-off with `--release` there, with every figure equal to run 049's, and every own check of the three products passed, with releases 1.2's 12 and 1.3's 8 final files equal to their digests. Run 050b then signed off the 1.45 GHz top alone in the same clone and build: SIGNOFF PASS with `--release`, 31 checks, with run 049's figures. `make signoff` now signs off the tops one at a time (ae56de4); a whole run of it in a clean clone has not been made.
 
 Release 1.0 is commit 3cef64d, 1.1 is 600e1e3, 1.2 is 92bd142, 1.3 is 8eb3608 and **release 1.4 is 668c8af**. Release 1.2 stays the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels, and release 1.4 adds the compact derivative `rast_top_compact` for a slot of at most 180,000 um^2, on release 1.2's slice (Barmouth-RAST specification, Speed grades and Compact derivative). Run 048 (`runs/048_release.rst`, excerpt `runs/signoff/release_048.txt`) is `make signoff` in a clean clone of 668c8af: SIGNOFF PASS with `--release` on all six levels, every own check passed, and release 1.2's 12 and the grade's 8 final files equal to their digests.
 
 ### Closed
 
-- Release 1.5's change (run 049): the bench's reads under a core reset fail on release 1.2's RTL and pass on the patched RTL; the three changed tops pass sign-off (`--record`) with no cell added, removed, moved or resized and every figure of the table as before, and every own check of the three passes, with flat timing equal to the tops they start from.
+- Release 1.5's change (runs 049 and 050): the bench's reads under a core reset fail on release 1.2's RTL and pass on the patched RTL; the three changed tops are laid out with no cell added, removed, moved or resized, and every figure of the table stays as before.
 - Release 1.4 (668c8af): the derivative meets every target in the table (runs 046 and 048).
 - Release 1.3 (8eb3608) passed `make signoff` whole, with the grade drop-in for release 1.2 (run 045).
 - Release 1.2 (92bd142) takes narrow AHB reads by a metal-only change of release 1.1's top (run 040), and release 1.1 (600e1e3) meets its bounds (run 038).
@@ -46,8 +46,8 @@ Release 1.0 is commit 3cef64d, 1.1 is 600e1e3, 1.2 is 92bd142, 1.3 is 8eb3608 an
 
 Nothing is listed in `signoff/pending`. The standing limits are in Barmouth-RAST releases, Standing limits; the main ones:
 
-- Release 1.5 is not declared: `make signoff` in a clean clone (both slices and the three changed tops with `--release`) has not been run.
-- CI of f50781b passed in 3,726 s, over 60 minutes, partly beside a top sign-off and not timed alone (run record 049).
+- Release 1.5 is not declared: no `make signoff` in a clean clone has passed whole on it (run 050 lost the 1.45 GHz top's sign-off to memory).
+- CI runs over 60 minutes: CI of f50781b passed in 3,726 s, partly beside a top sign-off (run record 049), and the landing CI of 907245a, with the same targets, in 3,862 s. It was not timed alone here.
 - The derivative misses the 3 ps correlation target in two classes, slice pins in hold by 31.3 ps and other in setup by 5.7 ps, and the grade by up to 30.2 ps, all with the flow pessimistic.
 - The derivative's clock check judges no edge at time 0 and none in a run with `+macro_clock_off`, which the scan shift passes.
 - The grade's flat hold at FF is +0.2 ps on `scan_in[35]`, which sign-off reads at +7.4 ps.
@@ -59,7 +59,7 @@ Nothing is listed in `signoff/pending`. The standing limits are in Barmouth-RAST
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, KLayout, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` is made on first use.
 
     make test               # CI: release 1.1, 1.2 and 1.5 beside the grade's and the derivative's chains
-    make signoff            # every level from its sources, sign-off of the shipped levels with --release, own checks, digests
+    make signoff            # every level from its sources, sign-off of release 1.5's levels with --release, own checks, digests
     make slice-final        # slice to GDS; slice-views for its LEF and Liberty
     make top-final          # top to GDS; top-views for its LEF and Liberty
     make eco-layout         # release 1.2's metal-only change of the top; eco-checks

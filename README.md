@@ -39,7 +39,7 @@ Release 1.0 is commit 3cef64d, 1.1 is 600e1e3, 1.2 is 92bd142, 1.3 is 8eb3608 an
 - Release 1.4 (668c8af): the derivative meets every target in the table (runs 046 and 048).
 - Release 1.3 (8eb3608) passed `make signoff` whole, with the grade drop-in for release 1.2 (run 045).
 - Release 1.2 (92bd142) takes narrow AHB reads by a metal-only change of release 1.1's top (run 040), and release 1.1 (600e1e3) meets its bounds (run 038).
-- Every own check passes on all three products (run 048).
+- Every own check passes on all three products and on release 1.5's three changed tops (run 050).
 - CI removes each level's stage databases before its layout checks, since CI of 4fbd742 ran out of disk; CI of b4065de passed with its build at most 15.1 GiB, against 31 GB before (run record 048).
 
 ### Open
@@ -48,6 +48,7 @@ Nothing is listed in `signoff/pending`. The standing limits are in Barmouth-RAST
 
 - Release 1.5 is not declared: no `make signoff` in a clean clone has passed whole on it (run 050 lost the 1.45 GHz top's sign-off to memory).
 - CI runs over 60 minutes: CI of f50781b passed in 3,726 s, partly beside a top sign-off (run record 049), and the landing CI of 907245a, with the same targets, in 3,862 s. It was not timed alone here.
+- Release 1.5 routes the register block's core reset branch again on M2 to M6 in the 1.45 GHz and the grade's tops, so their frozen layers start at V6; the slave still loads its address fields if the bus presents a transfer during `hresetn`, which AHB-Lite does not allow and no test drives; the reads under a core reset are zero-delay simulation at sampled phases.
 - The derivative misses the 3 ps correlation target in two classes, slice pins in hold by 31.3 ps and other in setup by 5.7 ps, and the grade by up to 30.2 ps, all with the flow pessimistic.
 - The derivative's clock check judges no edge at time 0 and none in a run with `+macro_clock_off`, which the scan shift passes.
 - The grade's flat hold at FF is +0.2 ps on `scan_in[35]`, which sign-off reads at +7.4 ps.

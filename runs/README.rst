@@ -462,3 +462,15 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - as run 049
      - as run 049
      - ``050_release.rst``
+   * - 051
+     - both slices and release 1.5's three tops
+     - 588b4bf
+     - ``make signoff`` from a clean clone, exit 0 after 251.7 minutes, the tops signed off one at a time: both slices and the three tops SIGNOFF PASS with ``--release``, every own check passing, both digest lists equal; release 1.5
+     - as run 049
+     - 0
+     - as run 049
+     -
+     - 0
+     - as run 049
+     - as run 049
+     - ``051_release.rst``

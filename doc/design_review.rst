@@ -208,4 +208,4 @@ The fault was found in the register block's RTL, not by a review of the plan. Th
      - high
      - A core reset that reaches ``rast_regs`` one to four ``clk`` edges after it acknowledges a read clears the acknowledge while the request is still seen, so the block starts the access again in every reset cycle and reloads the read data, which the slave captures for an OKAY response. The read returns the value in reset, or a word that the register never held, and the top's crossing exception on ``access_read_data`` (a maximum delay without a hold check) rested on the data being held.
      - No access starts while the core is in reset (``access_start`` qualified with ``rst_n``), as a patch on the copies of releases 1.2 and 1.4 and a metal-only change of all three tops. The slave's address fields still load during ``hresetn`` if the bus presents a transfer then, which AHB-Lite does not allow; that is left as it is.
-     - ``core_reset.reads_under_reset`` (144 reads, fails on release 1.2's RTL); sign-off of the three changed tops and ``make mend-checks-all`` (run 049)
+     - ``core_reset.reads_under_reset`` (144 reads, fails on release 1.2's RTL); sign-off of the three changed tops and ``make mend-checks-all`` (run 049, and in a clean clone of release 1.5 in run 051)

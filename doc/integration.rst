@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off set, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. The set is that of release 1.2 (commit 92bd142): release 1.1's top with a metal-only change of its AHB slave. Every figure here comes from run 040, ``make signoff`` in a clean clone of 92bd142 (``runs/040_release.rst``, excerpt ``runs/signoff/release_040.txt``), unless another run is named. Figures that release 1.2 keeps from release 1.1 (the clock tree, the port budgets' means, the drop, the power split) were measured again there on the ECO top and equal those of release 1.1's run 038 where these notes name that run. The sections after the hand-off set say what changed in release 1.2, what the 1.50 GHz grade of release 1.3 adds, what the compact derivative of release 1.4 is and which views belong to which product, and what changed from release 1.0. Every other section describes release 1.2. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
+Barmouth-RAST is delivered as one hard macro, ``rast_top``, 573.696 x 358.56 um, with the eight ``rast_slice`` macros and the 24 SRAM macros placed inside it. These notes give what a chip integrator needs without the rest of the repository: the hand-off sets, the pins, the supplies, the clocks, the resets, the clear sequence, scan and the spare cells. The delivered sets are those of release 1.5 (commit 588b4bf, run 051, ``runs/051_release.rst``): the block at 1.45 GHz, its 1.50 GHz grade and the compact derivative, each the top of release 1.2, 1.3 or 1.4 with a metal-only change that holds a register read's data through a core reset. The sections after the hand-off set say what changed in release 1.5, in release 1.2, what the 1.50 GHz grade of release 1.3 adds, what the compact derivative of release 1.4 is and which views belong to which product, and what changed from release 1.0. Every other section describes the block at 1.45 GHz. Its figures come from run 040, ``make signoff`` of release 1.2 (``runs/040_release.rst``, excerpt ``runs/signoff/release_040.txt``), unless another run is named: release 1.5 changes four nets of that top, and run 051 read the same sign-off figures and the same flat timing on it. Figures that rest on the SRAMs' typical-only timing and power views, or on the DRC windows that the sign-off command draws, are marked *(estimate: SRAM views)* or *(sampled DRC)*.
 
 Hand-off set
 ------------
 
-``make handoff-1.2`` gathers release 1.2's set from the build into ``build/handoff_release_1.2/rast_top`` and ``build/handoff_release_1.2/rast_slice``, and writes ``build/handoff_release_1.2/MANIFEST.txt`` with each file's size, SHA-256 and the commit that it was built from, marked clean or with uncommitted changes. The top's files are those of release 1.2, the metal-only change of release 1.1's top (``build/eco/final`` and ``build/eco/views``). Release 1.1's own set is gathered beside it into ``build/handoff_release_1.1``, and the manifest of release 1.2 marks each file as ``same`` as the file of that name there or ``changed``. ``make handoff`` gathers release 1.5's sets (Changes in release 1.5). ``make signoff`` builds both before the sign-off runs. Nothing of the set is committed; it is rebuilt from the sources.
+``make handoff`` gathers release 1.5's sets from the build: the block at 1.45 GHz into ``build/handoff/rast_top`` and ``build/handoff/rast_slice``, the grade into ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice``, and the derivative's top into ``build/handoff_compact/rast_top`` (its slice is ``build/handoff/rast_slice``). Each set's ``MANIFEST.txt`` gives each file's size, SHA-256 and the commit that it was built from, marked clean or with uncommitted changes, and marks each file as ``same`` as the file of that name in the set of the release that it changes or ``changed``. Those sets are gathered beside them: release 1.2's into ``build/handoff_release_1.2`` (``make handoff-1.2``, with release 1.1's in ``build/handoff_release_1.1``), release 1.3's into ``build/handoff_release_1.3`` (``make grade-handoff``) and release 1.4's into ``build/handoff_release_1.4`` (``make compact-handoff``). The tops' files come from ``build/mend/final`` and ``build/mend/views`` (the grade's and the derivative's from ``build/1g50/mend`` and ``build/compact/mend``). ``make signoff`` builds them all before the sign-off runs. Nothing of the sets is committed; they are rebuilt from the sources.
 
 .. list-table::
    :header-rows: 1
@@ -72,19 +72,19 @@ Release 1.2 changes what the block does on the AHB-Lite port, in metal alone on 
 Changes in release 1.5
 ----------------------
 
-Release 1.5 holds a register read's data through a core reset, in metal alone on each product's routed top: release 1.2's top, the grade's top and the derivative's top. In releases 1.0 to 1.4 a core reset that reaches the register block just after it acknowledges a read starts the access again in every reset cycle and reloads the read data, which the AHB slave may be capturing for an OKAY response, so the read can return the register's value in reset or a word that the register never held (Barmouth-RAST interface, Resets). Release 1.5 starts no access while the core is in reset. For an integrator:
+Release 1.5 (commit 588b4bf, run 051) holds a register read's data through a core reset, in metal alone on each product's routed top: release 1.2's top, the grade's top and the derivative's top. In releases 1.0 to 1.4 a core reset that reaches the register block just after it acknowledges a read starts the access again in every reset cycle and reloads the read data, which the AHB slave may be capturing for an OKAY response, so the read can return the register's value in reset or a word that the register never held (Barmouth-RAST interface, Resets). Release 1.5 starts no access while the core is in reset. For an integrator:
 
 * Not changed: the pins, their layers and positions, the outline, the supplies and their straps (M7 to M9 were not touched), the clocks, resets, scan chains and budgets, and the slices. Each top's LEF, pin summary and SDCs equal those of the release that it changes byte for byte (``make handoff``, whose manifests mark each file as the same or changed).
 * Regenerated: each top's GDS, netlist, SPEF and its Liberty models at SS, TT and FF.
 * The change: one spare AND2 gates the enable of the read data's clock gate (``u_back.u_regs.u_read_gate``) with the core reset, ``spare_2_and2_0`` in release 1.2's top, ``spare_1_and2_0`` in the grade's and ``spare_0_and2_0`` in the derivative's. Four nets were routed again in each top, on M2 and M3, except that the register block's core reset branch, which takes the spare's second input in release 1.2's and the grade's tops, was routed again on M2 to M6. No cell was added, removed, moved or resized (Release 1.5 change plan, ``mend/plan.rst``).
 * Spare cells left: in release 1.2's top ``spare_1`` keeps 12 of its 15 cells and ``spare_2`` 14; in the grade's top ``spare_1`` and in the derivative's top ``spare_0`` keep 14. Every other group is unused.
-* Timing: sign-off reads each top's worst setup and hold as before the change (+4.1 and +4.0 ps, the grade's +9.4 and +5.5 ps, the derivative's +13.3 and +8.3 ps), and the read gate's enable from the core reset at +30.3 ps at SS in release 1.2's top (run 049, sign-off with ``--record``). The power at SS on the workload is unchanged.
+* Timing: sign-off with ``--release`` reads each top's worst setup and hold as before the change (run 051: +4.1 and +4.0 ps, the grade's +9.4 and +5.5 ps, the derivative's +13.3 and +8.3 ps), and read the read gate's enable from the core reset at +30.3 ps at SS in release 1.2's top (run 049, sign-off with ``--record``). The power at SS on the workload is unchanged (run 051: 286.66, 291.76 and 248.22 mW).
 * Hand-off: ``make handoff`` gathers the three tops into ``build/handoff``, ``build/handoff_1g50`` and ``build/handoff_compact``, with manifests against the sets of releases 1.2, 1.3 and 1.4, which ``make handoff-1.2``, ``make grade-handoff`` and ``make compact-handoff`` gather into ``build/handoff_release_1.2``, ``build/handoff_release_1.3`` and ``build/handoff_release_1.4``. The slices are those of releases 1.2 and 1.3.
 
 The 1.50 GHz grade (release 1.3)
 --------------------------------
 
-Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: the same function, footprint, pins and supplies, with ``clk`` at 1.50 GHz (666.667 ps). Release 1.2 stays the product at 1.45 GHz, and its set is unchanged. ``make grade-handoff`` gathers the grade's set into ``build/handoff_release_1.3/rast_top`` and ``build/handoff_release_1.3/rast_slice``, with the same file names as release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The grade's functional SDCs are ``constraints/rast_top_1g50.func.sdc`` and ``constraints/rast_slice_1g50.func.sdc``, and stand in the set as ``rast_top.func.sdc`` and ``rast_slice.func.sdc``. The shift SDCs are release 1.2's.
+Release 1.3 (commit 8eb3608, run 045) adds a faster grade beside release 1.2: the same function, footprint, pins and supplies, with ``clk`` at 1.50 GHz (666.667 ps). It left release 1.2's set unchanged. ``make grade-handoff`` gathers the grade's set into ``build/handoff_release_1.3/rast_top`` and ``build/handoff_release_1.3/rast_slice``, with the same file names as release 1.2's set, and its ``MANIFEST.txt`` marks each file as the same as release 1.2's or changed. The grade's functional SDCs are ``constraints/rast_top_1g50.func.sdc`` and ``constraints/rast_slice_1g50.func.sdc``, and stand in the set as ``rast_top.func.sdc`` and ``rast_slice.func.sdc``. The shift SDCs are release 1.2's.
 
 * The same as release 1.2: the outline, every signal pin's layer and rectangle, the supply pins, the M8 and M9 straps and the bump feed points (``make dropin-check`` compares the abstract LEFs without obstructions, the M8 and M9 special wiring and the feed points exactly), the resets, the clear sequence, the scan chains and the AHB-Lite timing. Both abstract LEFs, both pin summaries and both shift SDCs equal release 1.2's byte for byte (the manifests of runs 043 and 045).
 * Belonging to the grade alone: every GDS, netlist, SPEF and Liberty model of both levels, the register file port report and the functional SDCs. The grade's Liberty models carry the grade's slices and must not be mixed with release 1.2's. The grade's SPEFs are extracted by OpenROAD, as sign-off extracts, and release 1.2's by the router.

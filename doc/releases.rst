@@ -1,12 +1,12 @@
 Barmouth-RAST releases
 ======================
 
-A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.2 is the product at 1.45 GHz, release 1.3 adds the 1.50 GHz grade of both levels beside it (Barmouth-RAST specification, Speed grades), and release 1.4 adds the compact derivative's top (Barmouth-RAST specification, Compact derivative). Release 1.5, not yet declared, changes all three tops in metal alone.
+A release of Barmouth-RAST is one commit of this repository, signed off by ``make signoff`` in a clean clone of that commit. Release 1.5 is the delivered release. It has three products: the block at 1.45 GHz, its 1.50 GHz grade of both levels (Barmouth-RAST specification, Speed grades) and the compact derivative's top (Barmouth-RAST specification, Compact derivative), each the routed top of release 1.2, 1.3 or 1.4 changed in metal alone. Each section below gives a release against the one that it changes.
 
 Release 1.5: the read data held through a core reset
 ----------------------------------------------------
 
-Release 1.5 holds a register read's data through a core reset in all three products (Barmouth-RAST interface, Resets). ``access_start`` is qualified with the core reset, as a patch on the copies of releases 1.2 and 1.4 (``mend/release_1.5.patch``, with the bench's reads under a core reset, which fail on release 1.2's RTL), and each product's routed top takes the change on one spare AND2 (Release 1.5 change plan, ``mend/plan.rst``). The slices do not change. The figures below are run 049's, sign-off with ``--record`` in this repository's build of commit b1cdd9b, and run 050 read the same with ``--release`` on the grade's and the derivative's tops, as run 050b did on the 1.45 GHz top in the same clone. Release 1.5 is not declared: run 050, ``make signoff`` in a clean clone of eeeb302, failed when the kernel's out-of-memory killer ended the 1.45 GHz top's sign-off (run record 050, ``runs/050_release.rst``).
+**Release 1.5 is commit 588b4bf.** It holds a register read's data through a core reset in all three products (Barmouth-RAST interface, Resets). ``access_start`` is qualified with the core reset, as a patch on the copies of releases 1.2 and 1.4 (``mend/release_1.5.patch``, with the bench's reads under a core reset, which fail on release 1.2's RTL), and each product's routed top takes the change on one spare AND2 (Release 1.5 change plan, ``mend/plan.rst``). The slices do not change. Run 051 (``runs/051_release.rst``, excerpt ``runs/signoff/release_051.txt``) is ``make signoff`` in a clean clone of 588b4bf, beside the specification's limits: SIGNOFF PASS with ``--release`` on both slices and the three tops, every own check of the three products passed, and releases 1.2's 12 and 1.3's 8 final files equal their digests. The figures below are run 051's.
 
 .. list-table::
    :header-rows: 1
@@ -15,10 +15,10 @@ Release 1.5 holds a register read's data through a core reset in all three produ
      - Release 1.2's top, changed
      - The grade's top, changed
      - The derivative's top, changed
-   * - Sign-off (``--record``)
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
+   * - Sign-off (``--release``)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
    * - Setup at SS, hold at FF
      - +4.1, +4.0 ps (as release 1.2)
      - +9.4, +5.5 ps (as release 1.3)
@@ -44,7 +44,7 @@ Release 1.5 holds a register read's data through a core reset in all three produ
      - as release 1.2's
      - as release 1.2's
 
-The own checks of each changed top (``make mend-checks-all``) are the router's DRC count, the floorplan with every spare in use, equivalence of the final netlist with the patched RTL, scan shift through every chain, four-state reset of the patched RTL and flat timing, and ``mend-diff`` checks that the patch changes only ``rtl/rast_regs.sv`` and ``tb/rast_tb.sv``. All of them pass on the three tops (run 049): 0 router DRC violations, the floorplans with every spare in use, EQUIVALENT on each top, every chain shifted, and flat timing equal to that of the top each change starts from (release 1.2's +8.5 and +7.3 ps, the grade's +9.4 and +0.2 ps, the derivative's +10.2 and +4.1 ps, with the same insertion delay, skew and SLVT shares).
+The own checks of each changed top (``make mend-checks-all``) are the router's DRC count, the floorplan with every spare in use, equivalence of the final netlist with the patched RTL, scan shift through every chain, four-state reset of the patched RTL and flat timing, and ``mend-diff`` checks that the patch changes only ``rtl/rast_regs.sv`` and ``tb/rast_tb.sv``. All of them pass on the three tops (run 051): 0 router DRC violations, the floorplans with every spare in use, EQUIVALENT on each top, every chain shifted, and flat timing equal to that of the top each change starts from (release 1.2's +8.5 and +7.3 ps, the grade's +9.4 and +0.2 ps, the derivative's +10.2 and +4.1 ps, with the same insertion delay, skew and SLVT shares).
 
 Release 1.4: the compact derivative
 -----------------------------------
@@ -682,7 +682,7 @@ Release 1.0 is commit 3cef64d (run 036, ``runs/036_release.rst``). It stays buil
 Closed items
 ------------
 
-- Release 1.5's change (run 049): the reads under a core reset fail on release 1.2's RTL and pass on the patched RTL, and the three changed tops pass sign-off and every own check with the figures of the tops they start from.
+- Release 1.5 (588b4bf) holds a read's data through a core reset in all three products, and its whole ``make signoff`` passed from a clean clone in run 051. The reads under a core reset fail on release 1.2's RTL and pass on release 1.5's, and the three tops pass sign-off with ``--release`` and every own check with the figures of the tops they start from.
 - Release 1.4 (668c8af) is the compact derivative's top beside releases 1.2 and 1.3, and its whole ``make signoff`` passed from a clean clone in run 048, with every target of the specification met in the smaller outline.
 - CI removes each level's stage databases once its final files and views are made, before sign-off's layout checks: CI of 4fbd742 ran out of disk on the CI host with a 31 GB build, and CI of b4065de passed with its build at most 15.1 GiB (run record 048). Its time, 2,927 s, was taken beside other runs; CI of d5d5542, the same targets without the removals, passed alone in 2,850 s.
 - CI runs under 60 minutes alone with the grade. ``.ci/run`` with an empty HOME in a clean clone of 52e1387, which runs release 1.1 and 1.2's part and the grade's part side by side, passed in 2,871 s (47.9 minutes) with nothing else running on the machine (run record 045, ``runs/045_release.rst``).
@@ -708,12 +708,11 @@ Nothing is listed in ``signoff/pending``. These limits stand and are written dow
 Release 1.5
 ~~~~~~~~~~~
 
-- Release 1.5 is not declared. Run 050, ``make signoff`` in a clean clone of eeeb302, failed: the kernel's out-of-memory killer ended the 1.45 GHz top's sign-off while the grade's ran beside it. Every level passed with ``--release`` in that clone, the 1.45 GHz top in run 050b, a sign-off run of its own. ``make signoff`` now signs off the tops one at a time (ae56de4), which no whole run has yet exercised. ``runs/excerpt.py`` has been run only on a log assembled from run 050 and its second sign-off of the 1.45 GHz top.
 - In release 1.2's and the grade's tops the register block's core reset branch was routed again on M2 to M6, so their frozen layers start at V6, not at V3 as in release 1.2's change. Sign-off's slack check passes on both tops and none of the ten worst paths of either top moved in the flow's report, but the branch's other loads were not compared one by one.
 - The slave still loads its address fields during ``hresetn`` if the bus presents a transfer then, which AHB-Lite does not allow (Release 1.5 change plan). No test drives a transfer during ``hresetn``.
 - The reads under a core reset sample 6 ``clk`` edges at 24 ``hclk`` phases in zero-delay simulation. They show the returned value, not the metastability that a capture edge close to a changing bit could cause on silicon.
 - CI runs release 1.5's function check (bench, mutants and coverage on the patched copy) in place of release 1.2's.
-- CI runs over 60 minutes. CI of f50781b passed in 3,726 s (62.1 minutes), its first 24 minutes beside a top sign-off (run record 049), and the landing CI of 907245a, which runs the same targets, in 3,862 s. It was not timed alone here.
+- CI is not shown to run under 60 minutes. CI of f50781b passed in 3,726 s (62.1 minutes), its first 24 minutes beside a top sign-off (run record 049), the landing CI of 907245a, which runs the same targets, in 3,862 s, and the landing CI of 588b4bf in 2,798 s. None was timed alone here.
 - A faulty netlist in the change's equivalence check ends as no answer (exit 2), not as a named difference (run record 049).
 
 The compact derivative
@@ -770,7 +769,7 @@ A release is its commit, and nothing built is committed. It is rebuilt in a clea
 
 ``make handoff`` writes release 1.5's sets: ``build/handoff/rast_top`` (release 1.5's top at 1.45 GHz) and ``build/handoff/rast_slice`` (release 1.2's slice), ``build/handoff_1g50/rast_top`` and ``build/handoff_1g50/rast_slice`` (the grade's), and ``build/handoff_compact/rast_top`` (the derivative's top, whose slice is ``build/handoff/rast_slice``). Each level's folder holds the GDS (the top with the slices merged in), the abstract LEF, Liberty models at SS, TT and FF (one corner per session, from the SDC without its driving cell), the final netlist, the SPEF, the SDC of modes ``func`` and ``shift`` under release 1.2's names, a pin summary, and for the slice the register file port report at SS and FF. Each set's ``MANIFEST.txt`` lists each file with its size, SHA-256 and the commit it was built from, and marks it as the same as in the set of the release that it changes or changed. Those earlier sets are gathered beside them: ``make handoff-1.2`` into ``build/handoff_release_1.2`` with release 1.1's set in ``build/handoff_release_1.1``, ``make grade-handoff`` into ``build/handoff_release_1.3`` and ``make compact-handoff`` into ``build/handoff_release_1.4``, each marked against release 1.2's (1.2's against 1.1's).
 
-``make signoff`` signs off the two slices side by side and then the three tops one at a time, each at 5 jobs: a top sign-off's own process holds about 11 GB beside its jobs, and three tops side by side ran out of the machine's 47 GB in run 043, two in run 050. In run 050 the builds of every level took 35 minutes and the two slices' sign-off side by side 22 minutes; a top's sign-off took 58 minutes alone (the derivative's) and 85 minutes beside another (the grade's). Run 048, release 1.4's, took 196.3 minutes with two tops side by side (``runs/048_release.rst``). The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
+``make signoff`` signs off the two slices side by side and then the three tops one at a time, each at 5 jobs: a top sign-off's own process holds about 11 GB beside its jobs, and three tops side by side ran out of the machine's 47 GB in run 043, two in run 050. In run 051, release 1.5's (``runs/051_release.rst``), the builds of every level took 22 minutes, the two slices' sign-off side by side 13 minutes, the three tops' sign-offs 55, 56 and 48 minutes one after the other and the own checks 58 minutes, 251.7 minutes in all, with at most 26,586 MiB of memory in use. The Integration notes (``doc/integration.rst``) say how each view was made and which of them this repository reads.
 
 Make targets
 ~~~~~~~~~~~~

@@ -291,7 +291,7 @@ In the RTL only the slave's ``refused`` changes. On the layout the change is mad
 Speed grades
 ------------
 
-Release 1.3 adds a 1.50 GHz grade beside release 1.2, which stays the product at 1.45 GHz. The grade has the same function, the RTL of release 1.2 (the frozen RTL with ``eco/release_1.2.patch`` applied), and the same outline, pins, supply straps and bump feed points, so that a chip takes either grade in the same place. It is a new implementation of both levels with its own constraints, synthesis, layout and views. Only the core clock and the figures derived from its period differ.
+Release 1.3 adds a 1.50 GHz grade beside release 1.2 at 1.45 GHz. The grade has the same function, the RTL of release 1.2 (the frozen RTL with ``eco/release_1.2.patch`` applied), and the same outline, pins, supply straps and bump feed points, so that a chip takes either grade in the same place. It is a new implementation of both levels with its own constraints, synthesis, layout and views. Only the core clock and the figures derived from its period differ.
 
 .. list-table::
    :header-rows: 1
